@@ -1,0 +1,367 @@
+Interface specification
+=======================
+
+``atb_top`` has one clock, ``clk`` (800 MHz), and one synchronous active-low reset, ``rst_n``. It talks to the
+tensor engine on a score stream (``te_req_*``) and a dS return (``te_ds_*``), and to the rest of the chip on a
+256-bit packet port (``fab_*``). Every value is sampled on the rising edge of ``clk``. A transfer on a valid/ready
+pair happens in a cycle in which both are high. Arithmetic is defined in the arithmetic notes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``te_req_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``te_req_ready``
+     - out
+     - 1
+     - the beat is taken
+   * - ``te_req_row``
+     - in
+     - 8
+     - row index (head, query) of the beat
+   * - ``te_req_pair``
+     - in
+     - 2
+     - key-pair slot p of the pass (keys 2p and 2p+1 of the key block), sampled at the first beat
+   * - ``te_req_bank``
+     - in
+     - 1
+     - partial-sum bank of the pass, sampled at the first beat
+   * - ``te_req_block_last``
+     - in
+     - 1
+     - the pass is the last of its key block, sampled at the first beat
+   * - ``te_req_first``
+     - in
+     - 1
+     - first beat of a pass
+   * - ``te_req_last``
+     - in
+     - 1
+     - last beat of a pass
+   * - ``te_req_score``
+     - in
+     - 64
+     - FP32 score S, key A in [31:0], key B in [63:32]
+   * - ``te_req_dprob``
+     - in
+     - 64
+     - FP32 probability gradient dP, key A in [31:0], key B in [63:32]
+   * - ``te_ds_valid``
+     - out
+     - 1
+     - dS of one beat
+   * - ``te_ds_data``
+     - out
+     - 32
+     - BF16 dS, key A in [15:0], key B in [31:16]
+   * - ``fab_in_valid``, ``fab_in_ready``
+     - in, out
+     - 1, 1
+     - request handshake
+   * - ``fab_in_first``, ``fab_in_last``
+     - in
+     - 1, 1
+     - first (header) and last beat of a request packet
+   * - ``fab_in_data``
+     - in
+     - 256
+     - request beat
+   * - ``fab_out_valid``, ``fab_out_ready``
+     - out, in
+     - 1, 1
+     - response handshake
+   * - ``fab_out_last``
+     - out
+     - 1
+     - last beat of a response packet
+   * - ``fab_out_data``
+     - out
+     - 256
+     - response beat
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - chains
+     - one bit per scan chain (the tiles' chains first, then the top's own)
+
+Score stream
+------------
+
+A pass is a run of beats from one with ``te_req_first`` to one with ``te_req_last`` (one beat may carry both).
+It accumulates dS x q for one key pair over up to 256 rows into the lanes. After its last beat the lanes are
+drained, rotated and added into the partial sums of the pass's bank at key slots 2p and 2p+1.
+
+dS return
+~~~~~~~~~
+
+Every accepted beat returns exactly one dS, in acceptance order, whatever else happens to the beat.
+``te_ds_valid`` is high exactly 11 cycles after the cycle in which the beat was accepted, so the tensor engine
+captures dS at the 11th rising edge after the accepting edge. The port has no backpressure.
+
+Refusal
+~~~~~~~
+
+``te_req_ready`` is low in these cases only:
+
+#. during reset and until the reset has reached the tiles (at most 8 cycles after ``rst_n`` is sampled high);
+#. from the header of a row write until that write is done (see Row writes);
+#. for a beat with ``te_req_last`` set, while the drain of the previous pass is not finished, or while a beat with
+   ``te_req_last`` is still in the pipeline ahead of its copy into the drain registers;
+#. for a beat with ``te_req_first`` set, while its bank ``te_req_bank`` is held (see Partial-sum banks);
+#. for a beat that would be the 257th of a pass (see Errors), while the drain of the previous pass is not finished.
+
+Cases 3 and 4 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
+few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
+213 ps. All other causes come from registers. A drain takes about 150 cycles when the pass's table slot is
+loaded (the exact figure is measured by the testbench), so passes of 150 beats or more never meet case 3.
+
+After reset, and after an overrun, beats without ``te_req_first`` are accepted and return dS, but are not
+accumulated. The first beat with ``te_req_first`` starts a pass.
+
+Fabric port
+-----------
+
+Requests are packets. The first beat of a packet has ``fab_in_first`` set and is the header. The packet ends at
+the beat with ``fab_in_last`` set. Requests are executed one at a time in arrival order, and each gets one
+response packet, in the same order. ``fab_in_ready`` comes from registers. A request that has to wait is held
+after its header has been accepted (``fab_in_ready`` stays low), and every request behind it waits too.
+
+Request header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - opcode
+   * - [15:8]
+     - tag, returned in the response
+   * - [23:16]
+     - index: row for row writes, key-pair slot in [17:16] for table writes, bank in [16] for bank operations
+   * - [47:32]
+     - mask for ``STATUS_CLEAR``
+
+Other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Data beats in
+     - Data beats out
+     - Action
+   * - 0x1
+     - ``ROW_QUERY_WRITE``
+     - 4
+     - 0
+     - writes the 64 BF16 query elements of a row: beat k holds dimensions 16k to 16k+15, dimension 16k+j in
+       bits [16j+15:16j]
+   * - 0x2
+     - ``ROW_STAT_WRITE``
+     - 1
+     - 0
+     - writes LSE (FP32, bits [31:0]) and D (FP32, bits [63:32]) of a row
+   * - 0x3
+     - ``TABLE_WRITE``
+     - 8
+     - 0
+     - loads the 64 table entries of key-pair slot p: beat b holds entries 8b to 8b+7, entry e in bits
+       [32(e mod 8)+31:32(e mod 8)] with c in the low and s in the high half (BF16); entry e is key 2p + e/32,
+       rotation pair e mod 32
+   * - 0x4
+     - ``BANK_READ``
+     - 0
+     - 64
+     - reads all 256 entries of a bank: beat b holds addresses 4b to 4b+3, address a in bits
+       [64(a mod 4)+63:64(a mod 4)] with x in the low and y in the high half (FP32)
+   * - 0x5
+     - ``BANK_READ_CLEAR``
+     - 0
+     - 64
+     - as ``BANK_READ``, and writes +0 to each entry after reading it; the bank becomes clear
+   * - 0x6
+     - ``BANK_CLEAR``
+     - 0
+     - 0
+     - writes +0 to all 256 entries; the bank becomes clear
+   * - 0x7
+     - ``STATUS_READ``
+     - 0
+     - 1
+     - returns the status word in bits [31:0]
+   * - 0x8
+     - ``STATUS_CLEAR``
+     - 0
+     - 0
+     - clears the sticky status bits whose mask bits are set
+
+A partial-sum address is ``key slot x 32 + rotation pair``, where key slot is 0 to 7 within the key block and the
+rotation pair j covers dimensions 2j and 2j+1.
+
+Response
+~~~~~~~~
+
+The first beat of every response is a header: opcode in [3:0], tag in [15:8], and bit [16] set when the request
+was malformed (unknown opcode, or ``fab_in_last`` not on the beat that the opcode's length gives). The data beats
+follow, and ``fab_out_last`` marks the last beat. A write or clear responds once it is complete. ``fab_out_valid``
+never falls before its beat is taken, and the beat does not change while it waits.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+- A beat without ``fab_in_first`` when a header is expected is accepted and dropped, and sets ``frame_error``.
+  This is how the remainder of a packet cut by a reset is discarded.
+- A header with an unknown opcode sets ``frame_error``, its beats up to ``fab_in_last`` are dropped, and it is
+  answered by a header with bit 16 set.
+- A packet whose ``fab_in_last`` comes before its last data beat sets ``frame_error`` and is answered with bit 16
+  set. Data beats received before it have been written. Beats after the expected last one, up to
+  ``fab_in_last``, are dropped and set ``frame_error``.
+- A header that arrives while a packet's data beats are expected ends that packet as above and starts a new one.
+
+Shared resources
+----------------
+
+Row writes against the stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The query and row-statistics memories each have one port, shared by beats and row writes. Once a
+``ROW_QUERY_WRITE`` or ``ROW_STAT_WRITE`` header is accepted, ``te_req_ready`` falls and stays low until the write
+is done. The data beats are accepted only after every beat already in the pipeline has read its row. The write
+therefore falls exactly between two beats: every beat accepted before the last data beat of the write uses the old
+row, and every beat accepted after it uses the new one.
+
+Partial-sum banks
+~~~~~~~~~~~~~~~~~
+
+Each bank is in one of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Entered when
+     - Allows
+   * - clear
+     - 0
+     - ``BANK_CLEAR`` or ``BANK_READ_CLEAR`` done
+     - a pass may start on it
+   * - filling
+     - 1
+     - a first beat names a clear bank
+     - further passes; reads and clears wait
+   * - held
+     - 2
+     - the drain of a pass with ``te_req_block_last`` is done; also after reset
+     - reads and clears; a first beat naming it is refused
+
+A bank is held after reset because its contents are unknown, so software clears both banks before the first
+pass. A read or clear of a filling bank waits until the block's last pass has drained. Requests behind it wait too,
+so software must not queue a read of a filling bank ahead of a request that the stream needs to proceed.
+
+Table slots against the drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each key-pair slot has a loaded flag, clear after reset. ``TABLE_WRITE`` to slot p waits while slot p is loaded,
+writes the 64 entries and sets the flag. The drain of a pass with slot p waits until slot p is loaded, uses its
+entries, and clears the flag when done. So each table load serves exactly one pass, a late load stalls the drain
+rather than using old angles, and a short key block never blocks a later load. Table writes use the memory cycles
+that the drain leaves free.
+
+Drain against the next pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass's lanes are copied into drain registers after its last beat. The next pass's last beat is refused until
+that drain is done (case 3 of Refusal), so drains never overlap and passes that add into the same entries are
+added in pass order.
+
+Status word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``prob_special``
+     - sticky: an infinity or NaN in S, dP, LSE, D, S - LSE, p, dP - D or dS
+   * - 1
+     - ``drain_special``
+     - sticky: a drained lane value was an infinity or NaN
+   * - 2
+     - ``post_special``
+     - sticky: an infinity or NaN in a rotation product or sum, or in a partial sum
+   * - 3
+     - ``pass_overrun``
+     - sticky: a pass went past 256 beats
+   * - 4
+     - ``pass_unclosed``
+     - sticky: a first beat arrived while a pass was open
+   * - 5
+     - ``frame_error``
+     - sticky: a malformed fabric packet or a dropped beat
+   * - [17:16]
+     - ``bank0_state``
+     - state code of bank 0
+   * - [19:18]
+     - ``bank1_state``
+     - state code of bank 1
+   * - [23:20]
+     - ``slot_loaded``
+     - loaded flags of slots 0 to 3
+   * - 24
+     - ``drain_busy``
+     - a drain is in progress or a last beat is on its way to the drain registers
+   * - 25
+     - ``stream_discard``
+     - beats are not accumulated until the next first beat
+
+Other bits read 0. Every sticky bit is cleared by reset and by ``STATUS_CLEAR``, and setting wins over clearing
+in the same cycle.
+
+Errors
+------
+
+- Overrun. A beat without ``te_req_first`` that arrives after 256 beats of its pass closes the pass instead of
+  being accumulated: the 256 beats are drained as if it had been the last one. It sets ``pass_overrun``, and the
+  stream discards until the next first beat.
+- Unclosed pass. A first beat while a pass is open (no last beat yet) starts the new pass and sets
+  ``pass_unclosed``. The open pass is lost and is not drained. If it carried ``te_req_block_last``, its bank stays
+  filling until another such pass on that bank drains.
+- Arithmetic specials set the status bits above and propagate as the arithmetic notes define.
+
+Reset
+-----
+
+``rst_n`` is synchronous. While it is low, and until the tiles are out of reset, ``te_req_ready``,
+``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low. Reset discards the pass in progress, every beat in
+the pipeline and the packet being received or sent. It clears the status bits and loaded flags and sets both banks
+held. The memories keep their contents. The tensor engine and the fabric are not reset with the block, so the
+remainder of a cut request packet is dropped (see Malformed packets), and stream beats are discarded until a
+first beat (see Refusal).

@@ -1,0 +1,78 @@
+# Feeder top with eight gradient tiles, from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000                  # ceiling: twice the planned 20,000 of its own
+
+[limits]
+ir_drop_pct = 1.5              # top share of the 2% static drop
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.037]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.037]
+
+# Tensor-engine stream, adjacent
+[[timing.port]]
+name = "te_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+against = "mean"
+
+# Fabric port, across the core
+[[timing.port]]
+name = "fab_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+# Reset and test ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+# Sustained rate: 256 beats and at most 16 drain cycles per 256-row pass
+[[goal]]
+figure = "bench_pass_cycles"
+max = 272
+
+# dS return latency
+[[goal]]
+figure = "bench_ds_latency_cycles"
+max = 16
