@@ -131,7 +131,7 @@ Refusal
 #. for a beat with ``te_req_first`` set, while its bank ``te_req_bank`` is held (see Partial-sum banks);
 #. for a beat that would be the 257th of a pass (see Errors), while the drain of the previous pass is not finished.
 
-Cases 3 and 4 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
+Cases 3 to 5 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
 few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
 213 ps. All other causes come from registers. A drain takes about 150 cycles when the pass's table slot is
 loaded (the exact figure is measured by the testbench), so passes of 150 beats or more never meet case 3.
@@ -281,7 +281,9 @@ Each bank is in one of three states:
 
 A bank is held after reset because its contents are unknown, so software clears both banks before the first
 pass. A read or clear of a filling bank waits until the block's last pass has drained. Requests behind it wait too,
-so software must not queue a read of a filling bank ahead of a request that the stream needs to proceed.
+so software must not queue a request that waits on the stream (a read or clear of a filling bank, a table write to
+a loaded slot) ahead of a request that the stream needs to proceed (the clear of a held bank, the table load of a
+pass that is draining). Otherwise both sides wait for ever, and only a reset recovers.
 
 Table slots against the drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +355,7 @@ Errors
   stream discards until the next first beat.
 - Unclosed pass. A first beat while a pass is open (no last beat yet) starts the new pass and sets
   ``pass_unclosed``. The open pass is lost and is not drained. If it carried ``te_req_block_last``, its bank stays
-  filling until another such pass on that bank drains.
+  filling until another such pass on that bank drains, or until a reset.
 - Arithmetic specials set the status bits above and propagate as the arithmetic notes define.
 
 Reset
