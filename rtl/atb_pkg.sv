@@ -5,7 +5,7 @@ package atb_pkg;
   localparam int LANES = 16;                  // lanes per tile, two groups of eight
   localparam int TILES = 8;
   localparam int TILE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // LATENCIES IN CYCLES
