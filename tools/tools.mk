@@ -1,0 +1,73 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+STA := sta
+OPENROAD := openroad
+SIGNOFF := signoff
+
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+cell_libs = $(foreach group,INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  AO_$(1)_$(2)_nldm_211120.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+
+SYNTH_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_EFFORT := medium
+
+SRAM_MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
+PNR_INPUTS := tools/tools.mk flow/lib.tcl
+
+# synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps
+define synthesize
+	mkdir -p build/$(1)
+	THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(3)" SYNTH_LEFS="$(SYNTH_LEFS) $(4)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(5) \
+	SYNTH_RTL="$(2)" $(SYNTH) tools/synth.tcl $(1) build/$(1) > build/$(1)/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth.log; exit 1; }
+endef
+
+# place_and_route LEVEL, STAGE script under flow/
+define place_and_route
+	LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2).log flow/$(2).tcl \
+	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+endef
+
+# report LEVEL, STAGE, timed afresh from the saved database
+define report
+	LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2)_report.log flow/report.tcl \
+	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2)_report.log; exit 1; }
+endef
+
+# views LEVEL, one session for each corner
+define views
+	$(foreach corner,SS TT FF,CORNER=$(corner) $(call place_and_route,$(1),views)
+	)
+endef
+
+# draw LEVEL, STAGE, macro LEFs
+define draw
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) IMAGE_LEFS="$(3)" \
+	$(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > build/$(1)/$(2)_image.log 2>&1 \
+	  || { tail -20 build/$(1)/$(2)_image.log; exit 1; }
+endef
+
+# check_floorplan LEVEL, DEF, macro LEFs
+define check_floorplan
+	LEVEL=$(1) DEF=$(2) IMAGE_LEFS="$(3)" $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+# early_signoff LEVEL, configuration, placed DEF
+define early_signoff
+	$(SIGNOFF) run $(2) -j $(THREADS) --early $(3) --out build/signoff_early_$(1)
+endef
