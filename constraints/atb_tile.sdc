@@ -1,0 +1,43 @@
+source /opt/signoff/sdc.tcl
+
+if {![info exists SIGNOFF_MODE]} {
+  set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+set period [dict get {func 1250 shift 10000} $SIGNOFF_MODE]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 37 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# The scan enable is held low in function and high in shift, so each mode times only its own paths.
+set_case_analysis [expr {$SIGNOFF_MODE eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# SPINE INTERFACE
+# Every tile port faces the spine of the top. The latest source is the query SRAM's read data, about 240 ps
+# after its clock with the 10% macro derate, whose pin column lies at most 90 um (84 um of SRAM and the 4 um
+# gap) from the tile edge, about 80 ps of buffered M4 to M6. The broadcast and drain registers of the column
+# are as close, and 500 ps each way leaves both levels over 150 ps beyond that.
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {$SIGNOFF_MODE eq "func"} {
+  set budget 500
+} else {
+  set budget [expr {0.4 * $period}]
+}
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+if {![info exists SIGNOFF_MODE]} {
+  set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+set period [dict get {func 1250 shift 10000} $SIGNOFF_MODE]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 37 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The SRAMs have a typical view only, so their delays take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram*}]
+
+# MODE
+# The scan enable is held low in function and high in shift, so each mode times only its own paths.
+set_case_analysis [expr {$SIGNOFF_MODE eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set stream_inputs [get_ports te_* -filter "direction == input"]
+set stream_outputs [get_ports te_* -filter "direction == output"]
+set fabric_inputs [get_ports fab_* -filter "direction == input"]
+set fabric_outputs [get_ports fab_* -filter "direction == output"]
+set other_inputs [get_ports {rst_n scan_en scan_in*}]
+set other_outputs [get_ports scan_out*]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+if {$SIGNOFF_MODE eq "func"} {
+  set_load 2 $stream_outputs
+}
+
+set outside [at_mean_arrival clk]
+if {$SIGNOFF_MODE eq "func"} {
+  # TENSOR-ENGINE STREAM
+  # te_req_ready is refused combinationally on the beat's own last, first and bank bits, which leaves that
+  # path 1250 - 500 - 500 - 37 = 213 ps between the two budgets.
+  set_input_delay {*}$outside -max 500 $stream_inputs
+  set_input_delay {*}$outside -min 0 $stream_inputs
+  set_output_delay {*}$outside -max 500 $stream_outputs
+  set_output_delay {*}$outside -min 0 $stream_outputs
+
+  # FABRIC PORT
+  set_input_delay {*}$outside -max 680 $fabric_inputs
+  set_input_delay {*}$outside -min 0 $fabric_inputs
+  set_output_delay {*}$outside -max 680 $fabric_outputs
+  set_output_delay {*}$outside -min 0 $fabric_outputs
+
+  # RESET AND SCAN
+  set_input_delay {*}$outside -max 680 $other_inputs
+  set_input_delay {*}$outside -min 0 $other_inputs
+  set_output_delay {*}$outside -max 680 $other_outputs
+  set_output_delay {*}$outside -min 0 $other_outputs
+} else {
+  # SHIFT
+  set budget [expr {0.4 * $period}]
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max $budget $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}

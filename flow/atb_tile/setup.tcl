@@ -1,0 +1,25 @@
+# LIBRARIES
+set cell_libs [concat [cell_libs LVT $corner] [cell_libs SLVT $corner]]
+set macro_lefs {}
+set macro_libs {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# FLOORPLAN
+set utilization 0.58
+set growth 1.04                                 ;# repair buffers and sizing after synthesis
+set core_margin 0.54
+set signal_layers M2-M5
+set pin_layer M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set flops_per_chain 280
+
+# PLACEMENT
+set place_density 0.70
+
+# TIMING
+# Repair aims past the clock so that the accumulate loop keeps its margin once the tile is timed flat.
+set setup_margin 60
+set loop_registers {*.u_lane.accumulator_q*}

@@ -1,0 +1,29 @@
+# LIBRARIES
+set cell_libs [concat [cell_libs LVT $corner] [cell_libs SLVT $corner]]
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeram7_256x32.lef build/atb_tile/atb_tile.lef]
+set macro_libs [list build/atb_tile/atb_tile_[string tolower $corner].lib $platform/lib/NLDM/fakeram7_256x256.lib \
+  $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# FLOORPLAN
+set channel 10.0                                ;# between tiles of a row
+set spine_gap 4.0                               ;# between a tile row and the query SRAMs
+set edge_margin 1.08
+set macro_halo 1.08
+set signal_layers M2-M7
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set flops_per_chain 280
+
+# PLACEMENT
+set place_density 0.60
+
+# TIMING
+set setup_margin 0
+
+# PARASITICS
+# The platform gives the supply layers M8 and M9 no resistance, which stops any analysis of the grid.
+set upper_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}

@@ -1,0 +1,15 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef [split $::env(IMAGE_LEFS)] {
+  read_lef $lef
+}
+read_def build/$level/$stage.def
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} build/$level/$stage.png

@@ -1,0 +1,28 @@
+source flow/lib.tcl
+source flow/$level/setup.tcl
+
+read_libraries
+read_db $out/place.odb
+
+# The timing view is written without the constraints' driving cells, which would otherwise count the clock
+# port's driver into every arc, and with the scan enable free, so that both modes find their arcs.
+set source [open constraints/$level.sdc]
+set view_sdc [open $out/views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source
+close $view_sdc
+set ::SIGNOFF_MODE func
+read_sdc $out/views.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set view [string tolower $corner]
+write_timing_model -library_name ${level}_$view $out/${level}_$view.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
