@@ -16,7 +16,12 @@ set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 set_clock_uncertainty -setup [expr {37 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The equivalence check reads the inner stages as hints; they leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
