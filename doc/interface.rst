@@ -102,8 +102,8 @@ Ports
      - scan shift enable, low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - chains
-     - one bit per scan chain (the tiles' chains first, then the top's own)
+     - 76, 76
+     - one bit per scan chain: bit 8t+i is chain i of tile t, bits 64 to 75 are the top's own twelve
 
 Score stream
 ------------
@@ -133,11 +133,11 @@ Refusal
 
 Cases 3 to 5 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
 few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
-213 ps. All other causes come from registers. A drain takes about 150 cycles when the pass's table slot is
-loaded (the exact figure is measured by the testbench), so passes of 150 beats or more never meet case 3.
+213 ps. All other causes come from registers. When the pass's table slot is loaded, its drain is done 153 cycles
+after the closing beat was accepted, so passes of 154 beats or more never meet case 3.
 
-After reset, and after an overrun, beats without ``te_req_first`` are accepted and return dS, but are not
-accumulated. The first beat with ``te_req_first`` starts a pass.
+A beat without ``te_req_first`` while no pass is open (after reset, after a last beat and after an overrun) is
+accepted and returns dS, but is not accumulated. The next beat with ``te_req_first`` starts a pass.
 
 Fabric port
 -----------
@@ -294,6 +294,13 @@ entries, and clears the flag when done. So each table load serves exactly one pa
 rather than using old angles, and a short key block never blocks a later load. Table writes use the memory cycles
 that the drain leaves free.
 
+Bank port
+~~~~~~~~~
+
+Each bank has one port. A drain that adds into a bank waits while a fabric read or clear of that bank runs, and a
+fabric read or clear waits while a drain runs on that bank. The response header of a bank read is sent when the
+read starts, after any wait.
+
 Drain against the next pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -361,8 +368,10 @@ Errors
 Reset
 -----
 
-``rst_n`` is synchronous. While it is low, and until the tiles are out of reset, ``te_req_ready``,
-``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low. Reset discards the pass in progress, every beat in
+``rst_n`` is synchronous. From the cycle after the first edge that samples it low, and until the tiles are out
+of reset, ``te_req_ready``, ``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low (they come from
+registers, so they fall one cycle after reset is sampled; a beat taken at that edge is discarded and returns no
+dS). Reset discards the pass in progress, every beat in
 the pipeline and the packet being received or sent. It clears the status bits and loaded flags and sets both banks
 held. The memories keep their contents. The tensor engine and the fabric are not reset with the block, so the
 remainder of a cut request packet is dropped (see Malformed packets), and stream beats are discarded until a
