@@ -5,6 +5,7 @@ SIM := poppy
 STA := sta
 OPENROAD := openroad
 SIGNOFF := signoff
+KLAYOUT := klayout
 
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,7 +27,12 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
-PNR_INPUTS := tools/tools.mk flow/lib.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_INPUTS := tools/tools.mk flow/lib.tcl $(PNR_HOOKS)
+
+GDS_LEFS := $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_GDS := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_INPUTS := tools/tools.mk $(GDS_LEFS) $(CELL_GDS)
 
 # synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps
 define synthesize
@@ -39,13 +45,13 @@ endef
 
 # place_and_route LEVEL, STAGE script under flow/
 define place_and_route
-	LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2).log flow/$(2).tcl \
+	LEVEL=$(1) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2).log flow/$(2).tcl \
 	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 endef
 
 # report LEVEL, STAGE, timed afresh from the saved database
 define report
-	LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2)_report.log flow/report.tcl \
+	LEVEL=$(1) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2)_report.log flow/report.tcl \
 	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2)_report.log; exit 1; }
 endef
 
@@ -70,4 +76,11 @@ endef
 # early_signoff LEVEL, configuration, placed DEF
 define early_signoff
 	$(SIGNOFF) run $(2) -j $(THREADS) --early $(3) --out build/signoff_early_$(1)
+endef
+
+# stream LEVEL, macro LEFs, macro GDS, LEFs of macros without GDS (streamed as their pins)
+define stream
+	$(KLAYOUT) -zz -r flow/gds.py -rd top=$(1) -rd def_file=build/$(1)/route.def -rd out_file=build/$(1)/$(1).gds \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(3)" \
+	  -rd abstract_lefs="$(4)" > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
