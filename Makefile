@@ -11,7 +11,8 @@ TILE_VIEWS := $(TILE)/atb_tile.lef $(TILE_LIBS) $(TILE)/pin_order.txt
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-	check-floorplan tile-early top-early clean
+	check-floorplan tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
+	top-cts top-grt top-route top-gds top
 
 all: tile-place top-place
 
@@ -19,9 +20,19 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
 tile-views: $(TILE)/atb_tile.lef
+tile-cts: $(TILE)/cts.odb
+tile-grt: $(TILE)/grt.odb
+tile-route: $(TILE)/route.odb
+tile-gds: $(TILE)/atb_tile.gds
+tile: tile-gds tile-views
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-gds: $(TOP)/atb_top.gds
+top: top-gds
 
 $(TILE)/synth.stamp: always
 	@scripts/stamp.sh $@ $(TILE_RTL) constraints/atb_tile.sdc $(SYNTH_INPUTS) margin=80
@@ -45,8 +56,39 @@ $(TILE)/place.odb: $(TILE)/place.stamp
 	$(call report,atb_tile,place)
 	$(call draw,atb_tile,place,)
 
-$(TILE)/views.stamp: $(TILE)/place.odb always
-	@scripts/stamp.sh $@ $(TILE)/place.odb constraints/atb_tile.sdc $(PNR_INPUTS) flow/views.tcl \
+$(TILE)/cts.stamp: $(TILE)/place.odb always
+	@scripts/stamp.sh $@ $(TILE)/place.odb constraints/atb_tile.sdc $(PNR_INPUTS) flow/cts.tcl flow/report.tcl \
+	  flow/atb_tile/setup.tcl flow/atb_tile/clock.tcl
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call place_and_route,atb_tile,cts)
+	$(call report,atb_tile,cts)
+
+$(TILE)/grt.stamp: $(TILE)/cts.odb always
+	@scripts/stamp.sh $@ $(TILE)/cts.odb constraints/atb_tile.sdc $(PNR_INPUTS) flow/grt.tcl flow/report.tcl \
+	  flow/atb_tile/setup.tcl
+
+$(TILE)/grt.odb: $(TILE)/grt.stamp
+	$(call place_and_route,atb_tile,grt)
+	$(call report,atb_tile,grt)
+
+$(TILE)/route.stamp: $(TILE)/grt.odb always
+	@scripts/stamp.sh $@ $(TILE)/grt.odb constraints/atb_tile.sdc $(PNR_INPUTS) flow/route.tcl \
+	  flow/report.tcl flow/atb_tile/setup.tcl flow/image.tcl
+
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call place_and_route,atb_tile,route)
+	$(call report,atb_tile,route)
+	$(call draw,atb_tile,route,)
+
+$(TILE)/gds.stamp: $(TILE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE)/route.def flow/gds.py $(GDS_INPUTS)
+
+$(TILE)/atb_tile.gds: $(TILE)/gds.stamp
+	$(call stream,atb_tile,,,)
+
+$(TILE)/views.stamp: $(TILE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE)/route.odb $(TILE)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) flow/views.tcl \
 	  flow/atb_tile/setup.tcl
 
 $(TILE)/atb_tile.lef $(TILE_LIBS) &: $(TILE)/views.stamp
@@ -75,6 +117,37 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call report,atb_top,place)
 	$(call draw,atb_top,place,$(TOP_MACRO_LEFS))
 
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) always
+	@scripts/stamp.sh $@ $(TOP)/place.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/cts.tcl flow/report.tcl \
+	  flow/atb_top/setup.tcl flow/atb_top/clock.tcl $(TILE_VIEWS)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call place_and_route,atb_top,cts)
+	$(call report,atb_top,cts)
+
+$(TOP)/grt.stamp: $(TOP)/cts.odb always
+	@scripts/stamp.sh $@ $(TOP)/cts.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/grt.tcl flow/report.tcl \
+	  flow/atb_top/setup.tcl
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(call place_and_route,atb_top,grt)
+	$(call report,atb_top,grt)
+
+$(TOP)/route.stamp: $(TOP)/grt.odb always
+	@scripts/stamp.sh $@ $(TOP)/grt.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/route.tcl \
+	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call place_and_route,atb_top,route)
+	$(call report,atb_top,route)
+	$(call draw,atb_top,route,$(TOP_MACRO_LEFS))
+
+$(TOP)/gds.stamp: $(TOP)/route.odb $(TILE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(TOP)/route.def $(TILE)/atb_tile.gds $(TOP_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(TOP)/atb_top.gds: $(TOP)/gds.stamp
+	$(call stream,atb_top,$(TOP_MACRO_LEFS),$(TILE)/atb_tile.gds,$(SRAM_LEFS))
+
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	$(call check_floorplan,atb_tile,$(TILE)/place.def,)
 	$(call check_floorplan,atb_top,$(TOP)/place.def,$(TOP_MACRO_LEFS))
@@ -89,3 +162,4 @@ clean:
 	rm -rf $(TILE) $(TOP)
 
 always:
+include tools/equiv.mk

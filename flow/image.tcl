@@ -13,3 +13,10 @@ read_def build/$level/$stage.def
 
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} build/$level/$stage.png
+
+# CLOCK TREE
+if {$stage ni {floorplan place}} {
+  save_image -width 1600 -display_option {Nets/* false} -display_option {Nets/Clock true} \
+    -display_option {Instances/* false} -display_option {{Instances/StdCells/Clock tree/*} true} \
+    -display_option {Instances/Macro true} build/$level/${stage}_clock.png
+}

@@ -4,7 +4,7 @@ set out build/$level
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # LIBRARIES
-proc read_libraries {} {
+proc read_lefs {} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor {L SL R} {
@@ -13,9 +13,29 @@ proc read_libraries {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
+}
+
+proc read_libraries {} {
+  read_lefs
   foreach lib [concat $::cell_libs $::macro_libs] {
     read_liberty $lib
   }
+}
+
+# From the clock tree on, each session times the slow corner for setup and the fast one for hold. The level's
+# setup is read once for each corner to name its libraries.
+proc read_corner_libraries {corners} {
+  set ::corner_names [lmap name $corners {string tolower $name}]
+  define_corners {*}$::corner_names
+  read_lefs
+  foreach name $corners {
+    set ::corner $name
+    uplevel #0 {source flow/$level/setup.tcl}
+    foreach lib [concat $::cell_libs $::macro_libs] {
+      read_liberty -corner [string tolower $name] $lib
+    }
+  }
+  set ::corner [lindex $corners 0]
 }
 
 proc cell_libs {vt corner} {
@@ -25,6 +45,23 @@ proc cell_libs {vt corner} {
        $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
        $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
        $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# CLOCK TREE
+# Tools whose tree builder takes a bound on skew give this proc that bound in their hooks.
+proc build_clock_tree {skew args} {
+  clock_tree_synthesis {*}$args
+}
+
+# From the clock tree on, a stage reads the database of the one before it with the tree's own clock arrivals.
+proc read_tree_stage {stage} {
+  read_corner_libraries $::timing_corners
+  read_db $::out/$stage.odb
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_dont_use $::dont_use
 }
 
 # CONSTRAINTS
@@ -41,6 +78,10 @@ proc read_constraints {} {
     foreach {layer resistance capacitance} $::upper_layer_rc {
       set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
+  }
+  # The platform's clock wire is far more resistive than the layer that the trees are routed on.
+  if {[info exists ::clock_layer]} {
+    set_wire_rc -clock -layer $::clock_layer
   }
 }
 
@@ -87,7 +128,9 @@ proc report_stage {stage} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE"} {
       set std_area [expr {$std_area + $area}]
@@ -125,6 +168,14 @@ proc report_stage {stage} {
     }]
     puts $report [format "loop_wns_ps %.1f" [tcl::mathfunc::min {*}$loop]]
   }
+  if {[info exists ::corner_names]} {
+    foreach name $::corner_names {
+      puts $report [format "setup_wns_ps_%s %.1f" $name [worst_slack -max -corner $name]]
+      puts $report [format "setup_tns_ps_%s %.1f" $name [total_negative_slack -max -corner $name]]
+      puts $report [format "hold_wns_ps_%s %.1f" $name [worst_slack -min -corner $name]]
+      puts $report [format "hold_tns_ps_%s %.1f" $name [total_negative_slack -min -corner $name]]
+    }
+  }
   dict for {module count} [count_by module_of] {
     puts $report "cells_in $module $count"
   }
@@ -136,6 +187,19 @@ proc report_stage {stage} {
     report_checks -path_delay max -to [get_cells $::loop_registers] -group_path_count 5 > $::out/${stage}_loop.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/${stage}_electrical.rpt
+  if {[info exists ::corner_names]} {
+    set clock_report $::out/${stage}_clock.rpt
+    file delete $clock_report
+    foreach name $::corner_names {
+      report_clock_latency -corner $name >> $clock_report
+      report_clock_skew -corner $name >> $clock_report
+      report_clock_skew -hold -corner $name >> $clock_report
+    }
+    foreach name $::corner_names {
+      report_checks -path_delay min -corner $name -group_path_count 10 > $::out/${stage}_hold_$name.rpt
+    }
+    report_clock_sinks $::out/${stage}_sinks.rpt
+  }
 }
 
 # SCAN
@@ -248,4 +312,43 @@ proc stitch_scan_chains {chains} {
     lappend lengths [llength $members]
   }
   return $lengths
+}
+
+# CLOCK SINKS
+# Arrival of the rising clock edge at a pin in one corner, midway between early and late.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
+# Mean, earliest and latest register arrival in each corner, and the arrival at each macro's clock pin with its
+# lead over the registers' mean.
+proc report_clock_sinks {file} {
+  set report [open $file w]
+  set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [get_pins [string map {\\ {}} [$inst getName]]/clk]
+    }
+  }
+  foreach corner $::corner_names {
+    set times [lmap pin $registers {clock_arrival $pin $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%s registers %d mean %.1f min %.1f max %.1f" $corner [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+      set time [clock_arrival $pin $corner]
+      puts $report [format "%s %s %s arrival %.1f lead %.1f" $corner [get_full_name $pin] \
+        [get_property [get_cells -of_objects $pin] ref_name] $time [expr {$mean - $time}]]
+    }
+  }
+  close $report
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
 }

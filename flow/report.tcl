@@ -1,8 +1,33 @@
 source flow/lib.tcl
 source flow/$level/setup.tcl
+set stage $::env(STAGE)
 
-read_libraries
-read_db $out/$::env(STAGE).odb
-read_constraints
-estimate_parasitics -placement
-report_stage $::env(STAGE)
+# Stages before the clock tree are timed at the slow corner with ideal clocks, the later ones at every corner
+# with the parasitics that the stage knows.
+if {$stage in {floorplan place}} {
+  read_libraries
+  read_db $out/$stage.odb
+  read_constraints
+  estimate_parasitics -placement
+} elseif {$stage eq "cts"} {
+  read_tree_stage $stage
+  estimate_parasitics -placement
+} elseif {$stage eq "grt"} {
+  read_tree_stage $stage
+  estimate_parasitics -global_routing
+} else {
+  # The port budgets take the mean clock arrival from the extracted parasitics, so these are read ahead of the
+  # constraints, and again after them for the loads that the constraints set.
+  read_corner_libraries $timing_corners
+  read_db $out/$stage.odb
+  foreach name $corner_names {
+    read_spef -corner $name $out/$stage.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach name $corner_names {
+    read_spef -corner $name $out/$stage.spef
+  }
+}
+report_stage $stage

@@ -2,7 +2,8 @@ source flow/lib.tcl
 source flow/$level/setup.tcl
 
 read_libraries
-read_db $out/place.odb
+read_db $out/route.odb
+read_spef $out/route.spef
 
 # The timing view is written without the constraints' driving cells, which would otherwise count the clock
 # port's driver into every arc, and with the scan enable free, so that both modes find their arcs.
@@ -16,10 +17,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $view_sdc
 set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
 read_sdc $out/views.sdc
 unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out/route.spef
 
 set view [string tolower $corner]
 write_timing_model -library_name ${level}_$view $out/${level}_$view.lib

@@ -75,16 +75,27 @@ foreach bterm [signal_bterms] {
 if {[llength $high_pins]} {
   fail "[llength $high_pins] signal pins above $top_allowed, such as [lindex $high_pins 0]"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > [layer_number $top_allowed]} {
-      fail "signal net [$net getName] has wiring above $top_allowed"
-      break
+# Signal wiring is read from the DEF's NETS section, because the database gives Tcl no way through a wire's
+# shapes. Supply wiring stands in SPECIALNETS.
+set high_nets {}
+set def [open $::env(DEF)]
+set section ""
+while {[gets $def line] >= 0} {
+  if {[regexp {^(NETS|SPECIALNETS|END) } $line -> word]} {
+    set section [expr {$word eq "NETS" ? "nets" : ""}]
+    continue
+  }
+  if {$section ne "nets"} continue
+  regexp {^\s*-\s+(\S+)} $line -> net
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)} $line] {
+    if {[layer_number $layer] > [layer_number $top_allowed] && [lindex $high_nets end] ne $net} {
+      lappend high_nets $net
     }
   }
+}
+close $def
+if {[llength $high_nets]} {
+  fail "[llength $high_nets] signal nets have wiring above $top_allowed, such as [lindex $high_nets 0]"
 }
 
 # SCAN
@@ -181,6 +192,7 @@ if {$level eq "atb_tile"} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   set utilization [expr {100.0 * $area / ([$core dx] * [$core dy])}]

@@ -23,3 +23,16 @@ set place_density 0.70
 # Repair aims past the clock so that the accumulate loop keeps its margin once the tile is timed flat.
 set setup_margin 60
 set loop_registers {*.u_lane.accumulator_q*}
+
+# CLOCK TREE
+set timing_corners {SS FF}
+set clock_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_skew 20
+# Hold inside the tile reads a few ps worse once the top is timed flat, so the tile keeps that in hand.
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -12,6 +12,12 @@ set grid 0.432
 proc snap {value step} {
   expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}
 }
+proc snap_near {value step} {
+  expr {round(round($value / $step) * $step * 1000) / 1000.0}
+}
+# The SRAMs' pins lie on M4 at multiples of 0.048 um from their origin, so each SRAM stands on a common grid of
+# the rows and the M4 tracks. Off it, the router finds no way into the pins.
+set sram_grid 2.16
 
 set column_pitch [snap [expr {$tile_width + $channel}] $grid]
 set first_column [snap $edge_margin $grid]
@@ -55,7 +61,7 @@ foreach line [split [read $order_file] \n] {
 }
 close $order_file
 set query_centre [expr {([tcl::mathfunc::min {*}$query_pins] + [tcl::mathfunc::max {*}$query_pins]) / 2}]
-set sram_y [snap [expr {$spine_bottom + $spine_gap}] 0.27]
+set sram_y [snap_near [expr {$spine_bottom + $spine_gap}] $sram_grid]
 set queries [names [get_cells -filter "ref_name == fakeram7_256x256"]]
 foreach sram $queries x $column_x {
   place_macro -macro_name $sram -location [list [snap [expr {$x + $query_centre}] $grid] $sram_y] -orientation R0 -exact
@@ -70,18 +76,18 @@ set stat [names [get_cells -filter "ref_name == fakeram_256x64 && full_name =~ *
 set stat_height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / 1000.0}]
 set stat_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / 1000.0}]
 place_macro -macro_name $stat -location [list [snap [expr {$edge_margin + 2 * $macro_halo}] $grid] \
-  [snap [expr {$spine_middle - $stat_height / 2}] 0.27]] -orientation MY -exact
+  [snap_near [expr {$spine_middle - $stat_height / 2}] $sram_grid]] -orientation MY -exact
 
 set centre_east [expr {[lindex $column_x 2] + $query_centre - 2 * $macro_halo}]
 set centre_west [expr {[lindex $column_x 1] + $query_centre + $sram_width + 2 * $macro_halo}]
 set banks [names [get_cells -filter "ref_name == fakeram_256x64 && full_name =~ *psum*"]]
 set bank_x [snap [expr {$centre_east - $stat_width}] $grid]
 place_macro -macro_name [lindex $banks 0] -location [list $bank_x $sram_y] -orientation R0 -exact
-place_macro -macro_name [lindex $banks 1] -location [list $bank_x [snap [expr {$spine_top - $spine_gap - $stat_height}] 0.27]] \
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x [snap_near [expr {$spine_top - $spine_gap - $stat_height}] $sram_grid]] \
   -orientation R0 -exact
 set table [names [get_cells -filter "ref_name == fakeram7_256x32"]]
 set table_height [expr {[[[ord::get_db] findMaster fakeram7_256x32] getHeight] / 1000.0}]
-place_macro -macro_name $table -location [list [snap $centre_west $grid] [snap [expr {$spine_middle - $table_height / 2}] 0.27]] \
+place_macro -macro_name $table -location [list [snap $centre_west $grid] [snap_near [expr {$spine_middle - $table_height / 2}] $sram_grid]] \
   -orientation MY -exact
 
 # M7 RESERVATION

@@ -27,3 +27,19 @@ set setup_margin 0
 # PARASITICS
 # The platform gives the supply layers M8 and M9 no resistance, which stops any analysis of the grid.
 set upper_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}
+
+# CLOCK TREE
+set timing_corners {SS FF}
+set clock_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 30
+set sram_buffer BUFx8_ASAP7_75t_L
+set sram_lead 65                                ;# ps at FF, over the SRAMs' 50 ps input hold
+set sram_tap_reach 100                          ;# um from the SRAM clock pin
+set hold_margin 5
+
+# ROUTING
+set route_adjustments {M7 0.34}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

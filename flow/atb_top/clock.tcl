@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# SRAM CLOCKS
+# The SRAM clock pins leave the clock net while the tree is built, and are hung on it again below, ahead of the
+# registers that write them.
+set sram_clocks {}
+foreach sram [names [get_cells -filter "ref_name =~ fakeram*"]] {
+  set iterm [[$block findInst $sram] findITerm clk]
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+
+# TRUNK
+# The root stands at the spine centre. Two half-trunk buffers feed one buffer for each column, which stands in
+# the spine between the clock pins of the column's two tiles. The tiles' clock pins and every other sink go to
+# the nearest column, and the tree is built below the columns. The tree builder keeps the trunk buffers and
+# balances the tiles by the insertion delay of their timing views.
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+set column_x {}
+foreach tile [names [get_cells -filter "ref_name == atb_tile"]] {
+  set inst [$block findInst $tile]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+  }
+  set pin [[$inst findITerm clk] getBBox]
+  lappend column_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+}
+set column_x [lsort -unique -integer $column_x]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+
+proc add_clock_buffer {name master x y input loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  return $output
+}
+
+set clock_net [$block findNet clk]
+set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+# The root is legalized first, and the half-trunk buffers stand at equal distances from where it lands.
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+set root [add_clock_buffer clock_root $trunk_buffer [expr {($west_x + $east_x) / 2}] $spine_y $clock_net {}]
+detailed_placement
+set root_box [[$block findInst clock_root] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set west_x [expr {$root_x - ($east_x - $west_x) / 2}]
+set east_x [expr {$root_x + ($east_x - $west_x) / 2}]
+set columns {}
+foreach x $column_x {
+  dict set columns $x {}
+}
+foreach sink $sinks {
+  set box [$sink getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest [lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $column_x] 0]
+  dict lappend columns $nearest $sink
+}
+foreach half {west east} half_x [list $west_x $east_x] pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
+  set half_net [add_clock_buffer clock_$half $trunk_buffer $half_x $spine_y $root {}]
+  foreach x $pair {
+    set index [lsearch $column_x $x]
+    add_clock_buffer clock_column_$index $trunk_buffer $x $spine_y $half_net [dict get $columns $x]
+  }
+}
+global_connect
+detailed_placement
+foreach name {clock_root clock_west clock_east clock_column_0 clock_column_1 clock_column_2 clock_column_3} {
+  set_dont_touch [get_cells $name]
+}
+
+# TREE
+build_clock_tree $clock_skew -root_buf $clock_root -buf_list $clock_buffers
+repair_clock_nets
+detailed_placement
+
+# SRAM BRANCHES
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the tree net near it that leads the registers'
+# mean arrival by the least that meets the lead at the fast corner, where the 50 ps of input hold binds. The
+# candidates are tried from the latest, and each choice is timed.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+foreach corner $corner_names {
+  set times [lmap pin $registers {clock_arrival $pin $corner}]
+  set mean($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+    lappend taps $inst
+  }
+}
+
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name [[$iterm getInst] getName]
+  set buffer_name "[string map {. _} [regsub {\.u_macro$} $name {}]]_clock"
+  set candidates {}
+  foreach tap $taps {
+    lassign [$tap getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_tap_reach * $micron} continue
+    set lead [expr {$mean(ff) - [clock_arrival [get_pins [$tap getName]/Y] ff]}]
+    if {$lead >= $sram_lead} {
+      lappend candidates [list $lead $tap]
+    }
+  }
+  add_clock_buffer $buffer_name $sram_buffer $pin_x $pin_y "" [list $iterm]
+  set buffer [$block findInst $buffer_name]
+  set placed 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set tap [lindex $candidate 1]
+    set tap_net [[$tap findITerm Y] getNet]
+    if {[[$buffer findITerm A] getNet] ne "NULL"} {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set pin [get_pins $name/clk]
+    set lead_ff [expr {$mean(ff) - [clock_arrival $pin ff]}]
+    if {$lead_ff >= $sram_lead} {
+      set lead_ss [expr {$mean(ss) - [clock_arrival $pin ss]}]
+      puts [format "SRAM clock %s on %s: lead %.1f ps at FF, %.1f at SS" $name [$tap_net getName] $lead_ff $lead_ss]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "no tree net within $sram_tap_reach um of $name leads the registers by $sram_lead ps at FF"
+  }
+}
+global_connect
+detailed_placement

@@ -1,0 +1,22 @@
+source flow/lib.tcl
+source flow/$level/setup.tcl
+
+read_tree_stage cts
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+write_stage grt
