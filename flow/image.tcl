@@ -13,6 +13,8 @@ read_def build/$level/$stage.def
 
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} build/$level/$stage.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} build/$level/${stage}_small.png
 
 # CLOCK TREE
 if {$stage ni {floorplan place}} {

@@ -6,7 +6,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL
 
 # FLOORPLAN
 set utilization 0.58
-set growth 1.04                                 ;# repair buffers and sizing after synthesis
+set growth 1.12                                 ;# repair, hold and clock buffers and sizing after synthesis
 set core_margin 0.54
 set signal_layers M2-M5
 set pin_layer M5
@@ -31,7 +31,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_skew 20
 # Hold inside the tile reads a few ps worse once the top is timed flat, so the tile keeps that in hand.
-set hold_margin 10
+set hold_margin 16
 
 # ROUTING
 set route_adjustments {}

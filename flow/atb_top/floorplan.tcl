@@ -83,7 +83,9 @@ set centre_west [expr {[lindex $column_x 1] + $query_centre + $sram_width + 2 * 
 set banks [names [get_cells -filter "ref_name == fakeram_256x64 && full_name =~ *psum*"]]
 set bank_x [snap [expr {$centre_east - $stat_width}] $grid]
 place_macro -macro_name [lindex $banks 0] -location [list $bank_x $sram_y] -orientation R0 -exact
-place_macro -macro_name [lindex $banks 1] -location [list $bank_x [snap_near [expr {$spine_top - $spine_gap - $stat_height}] $sram_grid]] \
+# The second bank stacks on the first at the next grid step, which keeps the pair within the query SRAMs' height
+# give or take a grid step, whatever the tile height does to the spine's position.
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x [snap [expr {$sram_y + $stat_height + $sram_grid}] $sram_grid]] \
   -orientation R0 -exact
 set table [names [get_cells -filter "ref_name == fakeram7_256x32"]]
 set table_height [expr {[[[ord::get_db] findMaster fakeram7_256x32] getHeight] / 1000.0}]
