@@ -12,9 +12,9 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
-	top-cts top-grt top-route top-gds top
+	top-cts top-grt top-route top-gds top test signoff function-tile function-top signoff-tile signoff-top
 
-all: tile-place top-place
+all: tile top
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -163,3 +163,28 @@ clean:
 
 always:
 include tools/equiv.mk
+include tools/sim.mk
+include tools/checks.mk
+
+FUNCTION_CHECKS := lock,design,bench,mutants
+TEST_TARGETS := model-test function-tile function-top bench-sim tile-place tile-equiv tile-equiv-fault tile-early \
+  top-early check-floorplan
+SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan flat-timing check-slvt scan-shift reset-x
+
+test:
+	scripts/run_checks.sh $(TEST_TARGETS)
+
+function-tile:
+	$(SIGNOFF) run signoff/atb_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_tile
+
+function-top:
+	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top
+
+signoff-tile: tile
+	$(SIGNOFF) run signoff/atb_tile.toml -j $(THREADS)
+
+signoff-top: top
+	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS)
+
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_TARGETS)
