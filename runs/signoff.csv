@@ -1,0 +1,16 @@
+name,figure,value
+atb_tile,bench_drain_cycles,154
+atb_tile,bench_ds_latency_cycles,11
+atb_tile,bench_pass_cycles,256
+atb_tile,cell_area_um2,2424.89
+atb_tile,core_area_um2,4213.47
+atb_tile,die_area_um2,4363.65
+atb_tile,excepted_endpoints,0
+atb_tile,exceptions,1
+atb_tile,hold_slack_ns,0.014079
+atb_tile,period_ns,1.25
+atb_tile,power_mw,2.82353
+atb_tile,setup_slack_ns,0.103568
+atb_tile,synth_cells,15318
+atb_tile,timed_endpoints,8824
+atb_tile,wire_length_um,77834.1
