@@ -1039,7 +1039,7 @@ module atb_tb;
     {fab_in_valid, fab_in_first, fab_in_last, fab_in_data} = fabric_inputs;
   end
 
-  // TEST HELPERS
+  // SHARED TEST TASKS
   task automatic tick();
     @(negedge clk);
     #(period_ns / 4.0);
