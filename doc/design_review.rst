@@ -1,0 +1,137 @@
+Design review
+=============
+
+The first plan was reviewed in one round. Concrete cases were worked through it step by step, and its budgets
+were recomputed. Findings R1 to R12 came from that round, and the plan was fixed before design work began. A
+second set of cases (S1 to S4) was worked through later, when the interface specification added the bank states,
+the table flags, the block-last flag and the packet header flag. Every fix is in the specification and the
+interface specification as they stand.
+
+The last column names the testbench runs by their plusargs. A layout, sign-off or script run that has not been
+made yet is marked not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1 Key-block change stalls the stream
+     - The table held one key block and was written only while the engine was idle. The last pass drains for
+       about 150 cycles and 32 table beats follow, so a block change cost 300 to 350 cycles a pass against 272.
+       A tensor engine that kept streaming ran the next block with the old angles.
+     - serious
+     - The table is tracked per key-pair slot. A slot is written once its pass has drained, in the cycles that
+       the drain leaves free. S2 makes this precise.
+     - ``test=workload`` (``pass_cycles`` at most 272 over at least two key blocks, with the next table loading)
+   * - R2 Bank swap races the drain
+     - A swap written 60 cycles after the last beat of a block sent 41 of its 64 read-modify-writes into the new
+       bank. Those sums were missing from the readout and added to the next block.
+     - serious
+     - No swap command. Each pass names its bank at its first beat, and the bank travels with the pass. Reads
+       and clears of a bank wait while it is in use. S1 makes this precise.
+     - ``test=bank_order``
+   * - R3 Kit SRAM models OR each write
+     - All three kit models write ``wd_in | mem``. A partial sum of 1.0 (0x3F800000) overwritten with 3.0
+       (0x40400000) reads 0x7FC00000, a clear does nothing, and an unwritten word stays X.
+     - serious
+     - Own overwrite model of each macro, named as the macro's model for sign-off.
+     - ``test=rows`` (row, table and partial-sum words written over, a cleared bank read back)
+   * - R4 dP - D rounded twice
+     - dP = 0x3F808000 and D = 0xB0800000. Rounding to FP32 first gives a BF16 tie that rounds to 0x3F80, where
+       one rounding of the exact difference gives 0x3F81.
+     - minor
+     - The exact difference is rounded once, straight to BF16.
+     - ``test=corners``, and the reference model's unit test
+   * - R5 Last beats in flight overrun the drain registers
+     - The stall looked only at the drain registers' present state. Two one-beat passes accepted in consecutive
+       cycles copied one edge apart, and 127 lanes of the first pass were overwritten before they were read.
+     - serious
+     - A last beat is refused while another last beat is on its way to the copy or the previous drain is not
+       done. The path from the beat to ``te_req_ready`` is timed at 213 ps.
+     - ``test=back_to_back`` (passes of 1, 2, 17, 139, 153, 154 and 256 beats)
+   * - R6 Row writes collide with beats
+     - A query row write was accepted while ``te_req_ready`` stayed high, so a beat and the write needed the
+       SRAM's single port in the same cycle.
+     - serious
+     - A pending row write holds ``te_req_ready`` low and writes after the beats in flight have read their rows.
+     - ``test=rows``
+   * - R7 Synchronous reset cannot reach gated flops
+     - In reset ``bc_valid`` is low, so the lane and drain clock gates stay closed and the accumulators keep
+       their power-up X. The first pass after reset adds onto it.
+     - serious
+     - Reset opens every clock gate. Status bits sit on ungated flops. The first beat of a pass loads the
+       accumulators.
+     - ``test=reset``, and the four-state simulation after reset (``make reset-x``, RTL and routed netlist)
+   * - R8 Infinity, NaN and overflow escape
+     - dP - D = 3.4028e38 rounds to a BF16 infinity, so dS is infinite, yet with q = 0.25 the product exponent is
+       253 and the lane added a finite 2^126. Two products near 2^127 summed past the FP32 range, and conversion
+       had no rule for it.
+     - serious
+     - Sticky flags per lane for inputs with exponent 255 and product exponents over 254. Conversion above 254
+       gives the signed infinity. Status bits are set.
+     - ``test=corners``
+   * - R9 ``fab_in_ready`` cannot depend on the header
+     - From ``fab_in_data`` to ``fab_in_ready`` takes 680 + 680 + 37 = 1,397 ps, more than the period. With the
+       header registered, status reads could no longer be promised never to wait.
+     - serious
+     - ``fab_in_ready`` comes from registers only. A request that must wait is held after its header, the
+       requests behind it wait too, and responses return in request order.
+     - ``test=rows`` (status reads queued behind a held table write and a read of a filling bank), and
+       sign-off timing of the fabric port in the top's run
+   * - R10 SRAM clock lead vanishes at FF
+     - A 60 ps lead sized at SS is about 33 ps at FF. Hold slack at the SRAM inputs is then about 8 ps, and close
+       to nothing for registers early in the tree's spread.
+     - serious
+     - The lead is sized at FF, at least 60 ps there and about 110 ps at SS.
+     - Hold at FF on every SRAM input pin in the top's sign-off run and in flat timing (``make flat-timing``);
+       the lead measured 66 to 78 ps at FF in run route-1
+   * - R11 dS latency counted one edge short
+     - The output register at edge 10 is captured by the tensor engine at edge 11, so six added stages would
+       have given 17 cycles.
+     - minor
+     - The latency is counted to the capture edge. It is 11 cycles, and at most 5 stages may be added.
+     - ``test=workload`` (``ds_latency_cycles`` at most 16)
+   * - R12 Top scan chains had no room to grow
+     - 2,800 flops in 10 chains is 280 a chain, and six more pipeline stages bring 365.
+     - minor
+     - Each level has ceil(flops / 280) chains, set at stitching.
+     - The scan check (``make scan-shift``): tile 8 chains of 273, top 12 of at most 257
+   * - S1 A new block enters a bank before the old one is read, and a queued read misses a pass
+     - Nothing stopped the first beat of a new key block on a bank whose old block had not been read and
+       cleared, so the new sums landed on the old ones. A read queued while the tensor engine paused between
+       two passes of a block found nothing pending on the bank and read it with passes still to come.
+     - serious
+     - ``te_req_block_last`` marks the last pass of a block. Each bank is clear, filling or held. A first beat
+       that names a held bank is refused, and reads and clears of a filling bank wait until the block's last
+       pass has drained.
+     - ``test=bank_order`` (a held bank refused through a 500-cycle response stall, a read of a filling bank
+       with pauses between passes), ``test=random``
+   * - S2 Stale rotations on a late table load, and a short key block hangs the fabric port
+     - A table load for the next block that came after the pass's drain had started let the pass rotate with
+       the old block's angles. A key block of fewer than four passes left slots that never drained, so a table
+       write to one of them waited without end and held every request behind it.
+     - serious
+     - Each slot has a loaded flag, set by its table write and cleared when its pass drains. The drain waits
+       while the flag is clear, and a table write waits while it is set. Since a drain can now wait, a last beat
+       is refused until the previous drain is done.
+     - ``test=late_table``
+   * - S3 The top's IR analysis has no load for the tiles
+     - The top's static IR analysis counted its own cells and the SRAMs but had no current figure for the eight
+       tiles, which hold most of the block's cells.
+     - serious
+     - Each tile instance counts in the top's analysis with the power of its own run, which is the sign-off
+       default for a hardened block.
+     - The top's IR check in its whole sign-off run
+   * - S4 After a reset in mid-traffic, the rest of a packet or pass is acted on
+     - The fabric and the tensor engine are not reset with the block. After a reset the remaining data beats of
+       a cut packet were decoded as a header, and the remaining beats of a cut pass were accumulated as if a pass
+       had started.
+     - serious
+     - ``fab_in_first`` marks the header. A beat without it while a header is expected is dropped and sets
+       ``frame_error``. Stream beats are not accumulated until a first beat arrives.
+     - ``test=reset`` (the case above, with both ports offering in the first cycle after reset),
+       ``test=malformed``, ``test=errors``

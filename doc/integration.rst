@@ -1,0 +1,122 @@
+Integration notes
+=================
+
+``atb_top`` is delivered as one hard macro, with the eight ``atb_tile`` copies inside it. The chip sees one clock,
+one synchronous reset, the tensor-engine stream on the west edge, the fabric port and scan on the south edge, and
+supply on M9. Ports, packets and behaviour are in the interface specification, and the floorplan and clocking
+behind these notes in the specification.
+
+Deliverables
+------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``atb_top``
+     - ``atb_tile``
+   * - GDS
+     - merged, tiles and SRAMs included
+     - own
+   * - LEF
+     - abstract with pins, obstructions and the free M7 tracks
+     - own (read by the top)
+   * - Liberty
+     - SS and FF
+     - SS and FF (read by the top)
+   * - netlist
+     - routed, with the tiles as instances
+     - routed
+   * - SPEF
+     - one (ASAP7 has one set of extraction rules)
+     - one
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+   * - other
+     - loop report, flat timing of every accumulate-loop path at SS
+     - tile pin order, by position along the north edge
+
+Outline and pins
+----------------
+
+The die is about 480 x 210 um. It is fixed at RTL freeze from the placed cell area, and the LEF gives the final
+figure. Nothing connects on the north or east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - west, within the spine (the middle 92 um)
+     - ``te_*``
+     - M4 and M6
+     - 177
+   * - south, centred
+     - ``fab_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[73:0]``, ``scan_out[73:0]``
+     - M7
+     - 670
+   * - whole top face
+     - ``VDD``, ``VSS`` straps
+     - M9
+     -
+
+The stream is timed for an adjacent tensor engine, with 500 ps outside the block in each direction. The fabric
+port, ``rst_n`` and ``scan_en`` are timed with 680 ps outside, for a path across the core. Both budgets count from
+the mean clock arrival at the block's port registers.
+
+Routing and power
+-----------------
+
+- The block routes M1 to M7. One M7 track in three is kept empty over the whole block for the chip's buses, and
+  the LEF's M7 obstructions leave those tracks open.
+- M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
+- The static IR drop of 2% a rail is shared as 0.5% inside each tile and 1.5% in the top. The top's share assumes
+  each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that
+  assumption.
+- The block's power is taken from the sustained-workload run, with the SRAMs counted at 6 mW (256x256) and 2 mW
+  (the others). The figure is to be measured.
+
+Clock
+-----
+
+``clk`` enters on the south edge, centred, and one tree inside the block serves the top, the tiles and the SRAMs.
+The chip balances its own clock to the insertion delay from the ``clk`` pin to the port registers, which is to be
+measured on the routed top and given in its Liberty views. The block has no other clock, and no clock leaves it.
+In shift mode ``clk`` runs at 100 MHz.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - 1
+     - shift enable, low in function
+   * - ``scan_in``
+     - 74
+     - chain inputs
+   * - ``scan_out``
+     - 74
+     - chain outputs
+
+There are 74 chains. Bit 8t + i is chain i of tile t (64 chains), and bits 64 to 73 are the top's own. No chain
+has more than 300 flops. The scan flops have an inverting output, so each chain inverts once per flop. The
+netlist gives the order and length of each chain.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the chip drives it from a register on ``clk``. While it is low, and
+for up to 8 cycles after, every ready and valid output is low. Reset discards the traffic in flight, but the
+memories keep their contents, and both partial-sum banks come out held, so software clears them before the first
+pass. The full behaviour, including what happens to a cut packet or pass, is in the interface specification
+(Reset).

@@ -1,0 +1,569 @@
+Specification
+=============
+
+The attention backward engine takes the softmax gradient from the tensor engine. For every beat it recomputes
+the probability of two keys against one (head, query) row, returns dS = P(dP - D) to the tensor engine for the
+content path, and accumulates dS times the rotary query into key-gradient partial sums for the rotary path.
+
+It is built as one feeder top, ``atb_top``, and eight copies of one hardened gradient tile, ``atb_tile``. The
+top holds all eight SRAMs, the probability pipeline, the post-processing and the fabric port. The tiles hold the
+128 accumulating lanes. The block runs on one clock, ``clk``, at 800 MHz in ASAP7. It is timed at SS (0.63 V,
+100 C) with 5% OCV, and for hold also at FF.
+
+Ports, packets, registers and the outcome of competing requests are defined in the interface specification
+(``interface.rst``). Number formats and rounding are defined in the arithmetic notes (``arithmetic.rst``). Neither
+is repeated here, and where this document summarizes them, they govern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - levels
+     - ``atb_top``, and ``atb_tile`` as instances ``u_tile_0`` to ``u_tile_7``
+   * - clock, reset
+     - ``clk``, ``rst_n`` (synchronous, active low)
+   * - modes
+     - ``func`` (1.25 ns, ``scan_en`` low), ``shift`` (10 ns, ``scan_en`` high)
+   * - shared constants
+     - ``rtl/atb_pkg.sv`` (lanes, chain counts, unit latencies)
+   * - sign-off configurations
+     - ``signoff/atb_top.toml`` and ``signoff/atb_tile.toml``, each with its limits file
+
+Data flow
+---------
+
+A pass is one key pair against up to 256 rows, where a row is one (head, query). The SRAMs hold a working set of
+256 rows and one key block of eight keys, that is four key-pair slots. In normal operation the rows are held while
+the tensor engine sweeps key blocks, and the two partial-sum banks alternate by key block.
+
+#. The tensor engine offers one beat a cycle. A beat carries the row, the key-pair slot, the bank, the
+   flags ``te_req_first``, ``te_req_last`` and ``te_req_block_last``, and FP32 S and dP for both keys of the
+   pair. Every beat carries both keys, so the tiles need no key select.
+#. The top reads LSE and D of the row and forms dS for each key. Both dS values return on ``te_ds_*`` 11 cycles
+   after the beat was accepted.
+#. In the same cycle dS goes to the four column broadcast registers, and the four query SRAMs are read at the row.
+   Each query SRAM's 256-bit word goes half to the tile above it and half to the tile below.
+#. Tile t owns rotary dimensions 8t to 8t+7 of both keys. Each lane multiplies its dS by its query element exactly
+   and accumulates over the pass.
+#. The first beat of a pass loads the accumulators. After the last beat every lane copies its accumulator into
+   its own drain register, so the next pass starts without a gap.
+#. While the next pass runs, the top drains the lanes. The tile converts each lane to FP32. The top rotates each
+   pair back with the key's cosine and sine and adds it into the bank that the pass named.
+#. The fabric port loads query rows, row statistics and the cosine and sine tables, reads and clears the banks,
+   and reads and clears the status word.
+
+Three pieces of state order the stream against the drain and the fabric. Each bank is clear, filling or held.
+Each table slot has a loaded flag. At most one drain is in progress. The rules that join them are in the interface
+specification (Shared resources). In short, a first beat is refused on a held bank, a read or clear of a filling
+bank waits, a table load serves exactly one pass, and a last beat is refused until the previous drain is done.
+
+Units and pipeline
+------------------
+
+The top is built from these units, placed along the spine (see Floorplan):
+
+- Stream interface, at the west end. It holds the ``te_req_*`` input registers, the refusal logic and the
+  ``te_ds_*`` output register.
+- Probability pipeline. The row-statistics SRAM and two ``atb_ds_unit`` instances, one a key
+  (``DS_UNIT_LATENCY`` = 7).
+- Column logic, one for each column c. Query SRAM c, a broadcast register for dS and the tile controls, and a
+  drain register stage for tiles 2c and 2c+1.
+- Post-processing, in the centre. The drain sequencer, the cosine and sine SRAM, ``atb_rotate_unit``
+  (``ROTATE_LATENCY`` = 4), ``atb_psum_add_unit`` (``PSUM_ADD_LATENCY`` = 2) and both partial-sum banks.
+- Fabric and control, in the centre. Request decoder, response sequencer, bank states, table flags, status word
+  and the reset registers.
+
+dS latency
+~~~~~~~~~~
+
+Edges are counted from the rising edge that accepts the beat (edge 0) to the edge at which the tensor engine
+captures dS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - beat registered at the west edge
+   * - 1
+     - row-statistics SRAM read at the row
+   * - 2
+     - LSE and D registered, S and dP delayed to match
+   * - 3 to 4
+     - S - LSE (FP32) and the exact dP - D
+   * - 5 to 8
+     - exp to BF16, dP - D rounded once to BF16
+   * - 9
+     - dS product rounded to BF16 (last register of ``atb_ds_unit``)
+   * - 10
+     - ``te_ds_*`` output register and the column broadcast registers
+   * - 11
+     - tensor engine captures dS
+
+That is 11 of the 16 cycles allowed. At most 5 stages may be added where synthesis shows the need, and the
+interface figure moves with them. The split of edges 3 to 9 inside ``atb_ds_unit`` is the unit's own. The
+testbench measures the latency at the capture edge and prints it as ``ds_latency_cycles``.
+
+The query SRAMs are clocked at edge 10 with the row address, which is carried along from edge 0. Their read data
+therefore reaches the tiles in the same cycle as the broadcast registers. The tile then continues:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Tile stage
+   * - 11
+     - tile input register (``bc_*``)
+   * - 12
+     - product register
+   * - 13
+     - accumulator (the one-cycle loop)
+   * - 14
+     - drain registers copy the accumulators (last beat of a pass)
+
+The copy edge is 10 + ``TILE_COPY_DELAY`` (4) = 14 after the last beat was accepted.
+
+Drain and post-processing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain sequencer reads the lanes with ``dr_req`` and ``dr_lane``, and the tile answers
+``TILE_DRAIN_LATENCY`` (3) cycles later with the lane converted to FP32. Lanes 2i and 2i+1 of a tile are one
+rotation pair of one key. For pass slot p, lane l of tile t adds into bank address
+
+   (2p + l/8) x 32 + 4t + (l mod 8)/2
+
+(integer division), that is key slot x 32 + rotation pair. The pair is rotated back with the table entry at the
+same address and added into the bank with a read-modify-write. Every pair of a pass has its own address, so the
+order in which the sequencer visits the pairs is free. Before the drain starts it waits until the pass's table
+slot is loaded, and at its end it clears the loaded flag and, for a pass with ``te_req_block_last``, sets the bank
+held.
+
+The partial-sum bank has one port, so the 64 pairs of a pass take 128 cycles of read and write. This bounds the
+drain (see Budgets and sizes).
+
+Refusal
+~~~~~~~
+
+``te_req_ready`` is low only in the cases listed in the interface specification (Refusal). Two of them depend on
+the offered beat itself. A last beat is refused while the previous drain is not done or another last beat is
+still on its way to the copy, and a first beat is refused when it names a held bank. These cases give
+``te_req_ready`` a combinational path from ``te_req_last``, ``te_req_first`` and ``te_req_bank``, which is
+budgeted below.
+
+Memories
+--------
+
+All eight memories are in the top, in the spine, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Content
+     - Address
+     - Port shared by
+   * - query
+     - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84.0
+     - SRAM c holds dimensions 16c to 16c+15 of a row (BF16)
+     - row
+     - beats (read at edge 10), ``ROW_QUERY_WRITE``
+   * - row statistics
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - LSE and D (FP32)
+     - row
+     - beats (read at edge 1), ``ROW_STAT_WRITE``
+   * - cosine and sine
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - c and s (BF16)
+     - key slot x 32 + pair
+     - drain (a read every second cycle), ``TABLE_WRITE``
+   * - partial sums
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - x and y (FP32) of one rotation pair
+     - key slot x 32 + pair
+     - drain read-modify-write, ``BANK_*`` requests
+
+Every macro has one port and all its signal pins on one vertical edge on M4. Each is placed R0 or MY so that this pin
+column faces the logic that drives it.
+
+- A row write holds the stream off and writes between two beats (interface specification, Row writes). It waits
+  for the beats in flight to read their row, up to 11 cycles, so a ``ROW_QUERY_WRITE`` costs the stream about
+  15 cycles. Rows change only between key sweeps.
+- Table writes use the cycles that the drain leaves free. A slot of 64 entries takes at most 128 cycles.
+- A bank read or clear takes a read and a write for each of 256 entries, about 520 cycles, and runs while the
+  other bank takes the stream.
+
+The kit's simulation models of all three macros OR the write data into the old word (``wd_in | mem``), so an
+overwrite gives a wrong word, a clear changes nothing and an unwritten word stays X. We simulate every macro with
+our own model in ``models/``, which overwrites the addressed word, and the sign-off configurations name these
+models for the macros.
+
+The SRAMs have a typical timing view only (218 ps clock to output, 50 ps setup and 50 ps hold on every input).
+We time them at SS and FF with that view, and sign-off derates instances with only a typical view by 10%.
+Every SRAM timing figure in this document rests on that typical-only abstract model and is an estimate.
+
+Tile
+----
+
+``atb_tile`` has no parameter overridden by the top. All its pins are on its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset stages
+   * - ``bc_valid``
+     - in
+     - 1
+     - accumulate this beat
+   * - ``bc_first``
+     - in
+     - 1
+     - with ``bc_valid``, load the accumulators with this beat's products
+   * - ``bc_last``
+     - in
+     - 1
+     - copy the accumulators into the drain registers after this beat (with ``bc_valid`` low, copy them as
+       they are)
+   * - ``bc_ds``
+     - in
+     - 32
+     - BF16 dS, key A in [15:0], key B in [31:16]
+   * - ``bc_q``
+     - in
+     - 128
+     - BF16 query elements of dimensions 8t to 8t+7, element i in [16i+15:16i]
+   * - ``dr_req``
+     - in
+     - 1
+     - drain read request
+   * - ``dr_lane``
+     - in
+     - 4
+     - lane to read
+   * - ``dr_valid``
+     - out
+     - 1
+     - drain data valid, 3 cycles after ``dr_req``
+   * - ``dr_data``
+     - out
+     - 32
+     - FP32 value of the requested lane
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in function
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+That is 201 signal pins, ``clk``, ``rst_n`` and 17 scan pins, 220 in all. Every ``bc_*`` input comes straight
+from the column's broadcast register, and ``bc_q`` straight from the query SRAM's read data. ``bc_q`` means
+something only when ``bc_valid`` is high.
+
+Lanes
+~~~~~
+
+Lane l (0 to 15) works on key l/8 and dimension 8t + (l mod 8). Its dS is ``bc_ds[16g+15:16g]`` with g = l/8,
+and its query element is element l mod 8 of ``bc_q``. Each lane has a product stage (24-bit signed significand,
+8-bit exponent, special kind), the accumulate loop (32-bit significand A, 8-bit exponent E, sticky flags) and a
+drain register of the same width as the accumulator. The arithmetic of both stages is in the arithmetic notes
+(Lane product and accumulator).
+
+The loop is an exponent compare, the swap, a five-level arithmetic shifter and a 32-bit add back into A and E.
+It cannot be pipelined. The product stage therefore precomputes what it can (the shifted and sign-extended
+significand and its exponent), and the compare reads registers only.
+
+Clock gates and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has three clock gates, all through the wrapper ``atb_clock_gate`` with the test enable on ``scan_en``:
+
+- one for each lane group (the eight lanes of one key), over the product and accumulator registers
+- one over the drain registers of all 16 lanes
+
+Reset opens every gate (enable OR reset), so that the gated registers are cleared in reset too. The first beat of
+a pass loads the accumulators and never adds onto what they held.
+
+The drain registers take the pass four edges after ``bc_last`` is presented. A drain read has three stages in
+the tile. ``dr_req`` and ``dr_lane`` are registered, the lane is selected into a register, and its FP32
+conversion goes into the output register. The top reads a drain register only after the copy, and the refusal
+rule keeps the next copy from landing before the last read of the previous pass.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is a 2:1 rectangle at 58% utilization. Its core is sized from the synthesized cell area, with 12%
+allowed for the scan swap, the clock tree, hold buffers and repair, so that the routed tile stands at 58%. It is
+93.4 x 46.7 um (run route-2). It routes M1 to M5, and its supply straps on M5 are its supply pins.
+
+All 220 pins sit on the north long edge on M5, where the top reaches them on M5 and M6. At 93.4 um the edge has
+about 1,900 M5 tracks, and the pins stand three tracks apart. The 128 ``bc_q`` pins are grouped over the pin
+column of the query SRAM that feeds them, and the ``bc_*`` controls, ``bc_ds`` and ``dr_*`` next to them, toward
+the column's broadcast and drain registers.
+
+Top outline
+~~~~~~~~~~~
+
+- The tiles stand in two rows of four, with the spine between the rows. The south row is placed R0 with its pins
+  facing north, and the north row MX with its pins facing south.
+- Column c holds tile 2c in the north row and tile 2c+1 in the south row, with query SRAM c in the spine between
+  them. The low half of that SRAM's word goes to tile 2c and the high half to tile 2c+1.
+- Channels between tiles are 10.3 um wide and 12 um at most, with no cells in them. At 10.0 um with the present
+  tile width the power grid generator dropped every M6 VSS strap, for a reason not found, so 10.3 is used.
+- The spine is about 92 um high, set by the 84 um query SRAMs and about 4 um clear above and below them. Its west
+  part holds the stream interface, the row-statistics SRAM and the probability pipeline. Its centre holds the
+  fabric decoder, configuration, post-processing, the cosine and sine SRAM and both banks. Each column holds its
+  query SRAM, its broadcast register and its drain register stage.
+- The die is 408.2 x 187.7 um (run route-2): four tiles of 93.4 um and three channels of 10.3 um across, two
+  tiles of 46.7 um and the spine up, and about 1 um of clearance at each edge.
+
+Pins of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - west, within the spine
+     - ``te_*``
+     - M4 and M6
+     - 177
+   * - south, centred
+     - ``fab_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M7
+     - 670
+
+The south pins cross the south tile row on M7 to port buffers in the spine. Along 408 um there are about 4,250
+M7 tracks outside the reserved ones, so the 670 pins and their wires take a small share of them.
+
+Layers
+~~~~~~
+
+- The top routes M1 to M7, and the tiles M1 to M5.
+- One M7 track in three is left empty over the whole die for the chip's own buses. Routing blockages keep them
+  free, and global routing sees M7 with a third less capacity. Supply shapes keep off them too.
+- M8 and M9 carry the supply only. The top's supply pins are its M9 straps, and the grid reaches the tiles' M5
+  straps and the top's cell rails through M6 and M7.
+
+Clocking
+--------
+
+There is one tree from ``clk``. The root is at the spine centre, fed from the pin on the south edge, and a trunk
+runs along the spine to each column. The tiles' clock pins hang on the trunk, and the top balances them for the
+insertion delay that the tile's timing views give. The port registers at the west edge and at the fabric are kept
+close together in arrival, because the port budgets count from their mean clock arrival. Gated branches (lane
+groups, drain registers, the top's wide registers) are balanced with the rest.
+
+The SRAMs hang on an early branch. Every SRAM input needs 50 ps of hold at every corner, and there are about
+1,330 of them (266 on each query SRAM, 74 on each 64-bit SRAM, 42 on the table SRAM). Met by delay, that would
+take about five buffers on each input. We meet it by skew instead:
+
+- At FF a register's clock to output is about 31 ps, against 50 ps of hold and 8 ps of uncertainty. A lead L of
+  the SRAM clock over the launching registers gives a hold slack of about L - 27 ps before any wire delay.
+- The lead is sized at FF, where buffers run at about 0.56 of their SS delay. It must be at least 60 ps at FF,
+  which is about 110 ps at SS. A lead sized as 60 ps at SS would shrink to about 33 ps at FF and leave under
+  10 ps of slack.
+- Write and address paths lose the lead and keep about 1,000 ps of setup at SS.
+- Read paths gain it. The query read data leaves the SRAM about 240 ps after its early edge (218 ps derated by
+  10%), that is about 130 ps after the registers' edge, and has about 1,050 ps to reach the tile input
+  registers.
+
+These figures rest on the SRAMs' typical-only model and are estimates.
+
+Reset
+-----
+
+``rst_n`` is registered at the pin, and the top's own registers take their reset from that register. The tiles
+get it through two more register stages, so they leave reset two cycles after the top's own logic. The top holds
+every ready and valid output low until the tiles are out of reset (interface specification, Reset).
+
+Reset opens every clock gate, so that gated registers are cleared. The top's status bits sit on ungated flops.
+The lanes' special flags travel with the accumulator and drain registers behind the gates, and are cleared
+through the opened gate. A reset in mid-pass discards the pass, and stream beats are not accumulated until the
+next first beat. The memories keep their contents, and both banks come out of reset held.
+
+Scan
+----
+
+Every flop is a scan flop with a synchronous reset, since the kit's scan flops have no asynchronous one. Chains
+are stitched by location after a first placement.
+
+- Each level has ceil(flops / 280) chains, and no chain may exceed 300 flops. The margin of 20 flops a chain
+  absorbs flops added after the count is set.
+- The tile has 8 chains (``TILE_SCAN_CHAINS``) for about 2,200 flops, about 275 a chain. Eight chains hold up to
+  2,240 flops at 280 and 2,400 at the limit.
+- The top has 12 chains of its own (``TOP_SCAN_CHAINS``) for its 3,083 flops, 257 a chain. The first synthesis
+  gave more flops than the 2,800 planned, and ten chains would have held 309 each.
+- The top brings every chain to its own ``scan_in`` and ``scan_out`` bit, the 64 tile chains first
+  (bit 8t + i is chain i of tile t) and the top's own after them.
+- The kit's scan flop has only an inverted output (QN), so each flop in a chain inverts the shifted data. The
+  shift simulation accounts for it.
+- Scan shifts at 100 MHz in the ``shift`` mode. Every clock gate passes the clock while ``scan_en`` is high.
+
+Power
+-----
+
+The static IR drop limit of 2% a rail is shared between the levels, because their drops add:
+
+- 0.5% inside the tile, from its M5 supply pins to its cells
+- 1.5% in the top, from the bumps to the tiles' pins and to the top's own cells
+
+The tile takes the small share because its current travels only from its own straps to the rails. For the top's
+analysis the M9 straps are fed at bump sites on a 50 um pitch for each rail, about 40 sites a rail over the die.
+This is the core's bump assumption, and the integration notes state it. How a bump is modelled (one point, or the
+strap under its pad) changes the top's drop noticeably, so the power grid scripts state the model they use.
+
+The loads in the top's analysis:
+
+- each query SRAM at 6 mW and each of the other four macros at 2 mW, 32 mW in all
+- each tile instance with the power of its own run, from the activity of the workload run at that instance
+- the top's own cells, from the same workload run
+
+Vt policy
+~~~~~~~~~
+
+LVT is used for all logic, flops and clock buffers. SLVT comes in only by swapping cells on failing paths, up to
+28% of the cells at each level. We expect the accumulate loop to need most of the tile's share. RVT may
+replace LVT to recover leakage.
+
+Budgets and sizes
+-----------------
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+Every loop path must show at least 40 ps of slack in flat extracted timing of the whole block at SS.
+
+- 1,250 ps less 37 ps of setup uncertainty leaves 1,213 ps.
+- Less the 40 ps loop margin, the derated path may take 1,173 ps.
+- With the 5% late derate, that is about 1,117 ps of path at SS. The launch and capture clocks share their
+  branch, so the clock derates mostly cancel.
+- A scan flop at SS takes about 70 ps from clock to output and about 25 ps of setup, which leaves about 1,020 ps
+  for the compare, shift, add and register input.
+
+We aim at 100 ps of slack at tile level, which is (1,213 - 100) / 1.05 = 1,060 ps of path, or about 965 ps of
+logic. The 60 ps between that and the 40 ps
+bar covers what the flat run adds: the clock slew and latency that the top's tree gives at each of the eight tile
+pins, and the difference between the tile's timing views and its extracted netlist read flat.
+
+Ready path
+~~~~~~~~~~
+
+The path from ``te_req_last``, ``te_req_first`` and ``te_req_bank`` to ``te_req_ready`` has
+1,250 - 500 - 500 - 37 = 213 ps, with the 500 ps stream budgets at both ends. After the 5% derate that is about
+203 ps for the input buffers, the gates, the output buffer and the wires, about five cell delays at SS. The gates
+therefore sit at the west edge next to the pins, and the drain and bank state that they read is registered there,
+so that only the last gate or two depend on the beat itself.
+
+Drain against the pass length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A drain is bound by the bank's single port. The copy lands at edge 14 after the last beat. The 64 pairs then take
+128 cycles of read and write, and the drain read (3 cycles), rotation (4) and add (2) with their memory accesses
+add about 10. A drain is therefore done about 150 cycles after its last beat was accepted. The exact figure
+follows from the RTL, and the testbench measures it.
+
+A pass of at least that many beats never waits at its last beat. A 256-row pass has about 100 cycles in hand,
+which also absorbs a table load that comes up to about 100 cycles late. Shorter passes wait, which the
+interface's refusal rule allows for.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The specification's rate is two score elements (128 products) a cycle, less at most 16 cycles per 256-row pass:
+at most 272 cycles a pass, measured by the testbench as ``pass_cycles``. With the rows held, in steady state no
+refusal case applies:
+
+- The last beat comes 256 cycles after the previous one, against a drain of about 150.
+- No row writes are pending.
+- A block of four passes gives the other bank about 1,024 cycles, in which its read and clear (about 520 cycles
+  once the previous block's last drain is done) completes before the next block's first beat names it.
+- The next block's table for slot p can load once pass p of the current block has drained, and is done long
+  before the next block's pass p drains.
+
+This holds when the fabric requests come in this order for each key block: the read and clear of the bank that
+the previous block filled, then the four table loads of the next block in slot order, and when the fabric takes
+response beats as they come. A table load queued ahead of the bank's clear waits for its slot and delays the clear
+past the next block's first beat. We expect 256 cycles a pass plus a few.
+
+Size
+~~~~
+
+The plan's estimates stand beside the figures of the first synthesis (run place-1) and of the routed layout
+(run route-2). The table was corrected from them, and nothing was added to reach the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells
+     - Routed cells
+     - Flops
+   * - lane (product stage, loop, accumulator, drain register)
+     - about 1,000
+     - 995 to 1,021
+     - not counted
+     - 121
+   * - tile (16 lanes, FP32 converter, drain mux, input stage, gates)
+     - about 28,000
+     - 15,318
+     - 17,954
+     - 2,184
+   * - top, own logic (probability pipeline for two keys, post-processing, fabric, control)
+     - about 20,000
+     - 17,805
+     - 38,372
+     - 3,083
+   * - whole block (eight tiles and the top)
+     - about 244,000
+     - 140,349
+     - 182,004
+     - 20,555
+
+The tile's flops come from 16 lanes of 121, 163 in the input stage, about 80 in the drain read and a few pipeline
+flags, 2,184 in all. Its function takes 15,300 cells, and the clock tree, the fan-out of the broadcast inputs,
+timing repair and hold buffers bring it to 18,000, well below the plan's 28,000. The top's routed count includes
+about 11,000 repeaters on its long buses, 2,700 of them on the fabric's write data to the four query SRAMs. The
+lanes per tile move the size most. 16 are planned, 8 are accepted (one key a pass, at half the rate), and more
+than 16 are not. The locked cell ceilings are twice these estimates, 56,000 for the tile and 40,000 for the top's
+own cells.
+
+The tile's outline follows from its cells. 2,424 um2 of cells after routing at 58% give about 4,200 um2 of
+core, or 93.4 x 46.7 um with its edge clearance as a 2:1 rectangle. The top's own cells take about 4,600 um2, a
+small part of the spine outside the macros, whose height the SRAMs and the buses set rather than the cells.
+

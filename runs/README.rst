@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one build of the layout or one sign-off run, in order. Slacks are in ps at SS for setup and at FF for
+hold, from the flow's own multi-corner reports unless the stage says sign-off. Overflow is the global router's
+count of gcell edges over capacity. DRC is the detailed router's count, or sign-off's drc check where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (cells)
+   * - place-1
+     - tile
+     - placement
+     - +144.2
+     - 0
+     - +10.9 (ideal clock)
+     - not run
+     - not run
+     - 2,023 um2 synthesized (15,318 cells)
+   * - place-1
+     - top
+     - placement
+     - +65.3
+     - 0
+     - +14.4 (ideal clock)
+     - not run
+     - not run
+     - 17,805 own cells synthesized
+   * - route-1
+     - tile
+     - detailed route, GDS
+     - +117.2 (sign-off +131.5)
+     - 0
+     - +8.0 (sign-off +8.5)
+     - 0
+     - 0
+     - 2,368 um2 (17,065 cells), 60.4%
+   * - route-1
+     - top
+     - detailed route, GDS
+     - +15.6 (sign-off +39.5)
+     - 0
+     - +8.0 (sign-off +8.2)
+     - 18 (M7)
+     - 0
+     - 4,831 um2 (36,388 cells)
+   * - signoff-tile-1
+     - tile
+     - whole sign-off
+     - +131.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 26 checks pass, record missing
+   * - route-2
+     - tile
+     - detailed route, GDS
+     - +92.6
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 2,442 um2 (17,954 cells), 58.0%
+   * - route-2
+     - top
+     - detailed route, GDS
+     - +4.6
+     - 0
+     - +6.2
+     - 23 (M7)
+     - 0
+     - 4,630 um2 (38,372 cells)
+
+Records of the runs that decided something:
+
+- `place-1 <place-1.rst>`_
+- `route-1 <route-1.rst>`_
+- `signoff-tile-1 <signoff-tile-1.rst>`_
+- `route-2 <route-2.rst>`_
