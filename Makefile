@@ -148,8 +148,8 @@ $(TOP)/gds.stamp: $(TOP)/route.odb $(TILE)/atb_tile.gds always
 $(TOP)/atb_top.gds: $(TOP)/gds.stamp
 	$(call stream,atb_top,$(TOP_MACRO_LEFS),$(TILE)/atb_tile.gds,$(SRAM_LEFS))
 
-check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
-	$(call check_floorplan,atb_tile,$(TILE)/place.def,)
+check-floorplan: $(TILE)/route.odb $(TOP)/place.odb
+	$(call check_floorplan,atb_tile,$(TILE)/route.def,)
 	$(call check_floorplan,atb_top,$(TOP)/place.def,$(TOP_MACRO_LEFS))
 
 tile-early: $(TILE)/place.odb

@@ -40,7 +40,7 @@ proc add_clock_buffer {name master x y input loads} {
   if {$input ne ""} {
     [$inst findITerm A] connect $input
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   foreach load $loads {
