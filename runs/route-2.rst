@@ -35,3 +35,30 @@ the grid generator is not known, and the channel stays within its limit of 12 um
 
 Top after the change: setup +4.6 ps and FF hold +6.2 ps in the flow's report, 23 M7 gcell edges over the reduced
 capacity and no detailed-route violation.
+
+Flat timing and the project's checks
+------------------------------------
+
+``make checks`` on this layout (the top rebuilt from its clock tree after the clock net names were fixed, with the
+same figures). Flat timing reads the routed top and the routed tile for each of the eight instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - func setup WNS, TNS
+     - +1.2 ps (``scan_out[13]`` against its 680 ps budget), 0
+     - +102.5 ps, 0
+   * - func hold WNS, TNS
+     - +18.8 ps, 0
+     - +6.2 ps (``u_fabric.gather[137]`` scan input), 0
+   * - accumulate loop, 4,096 endpoints in 128 lanes
+     - worst +96.5 ps in every tile, none under 40 ps
+     - not judged
+
+The loop report's summary and the worst bit of each lane are in ``route-2-loop-report.txt``, an excerpt of the
+report that ``scripts/flat_timing.tcl`` writes. The other checks passed: SLVT 3.9% (tile) and 11.9% (top), every
+chain traced and shifted (tile 8 chains of 273 flops, top 12 of 256 to 257, the 64 tile chains 273 each), and
+every control output known after reset in the four-state simulation of the RTL and of the routed netlist.
