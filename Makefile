@@ -12,7 +12,7 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
-	top-cts top-grt top-route top-gds top test signoff function-tile function-top signoff-tile signoff-top
+	top-cts top-grt top-route top-gds top top-views handoff test signoff function-tile function-top signoff-tile signoff-top
 
 all: tile top
 
@@ -33,6 +33,7 @@ top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-gds: $(TOP)/atb_top.gds
 top: top-gds
+top-views: $(TOP)/atb_top.lef
 
 $(TILE)/synth.stamp: always
 	@scripts/stamp.sh $@ $(TILE_RTL) constraints/atb_tile.sdc $(SYNTH_INPUTS) margin=80
@@ -147,6 +148,27 @@ $(TOP)/gds.stamp: $(TOP)/route.odb $(TILE)/atb_tile.gds always
 
 $(TOP)/atb_top.gds: $(TOP)/gds.stamp
 	$(call stream,atb_top,$(TOP_MACRO_LEFS),$(TILE)/atb_tile.gds,$(SRAM_LEFS))
+
+$(TOP)/views.stamp: $(TOP)/route.odb always
+	@scripts/stamp.sh $@ $(TOP)/route.odb $(TOP)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/views.tcl \
+	  flow/atb_top/setup.tcl $(TILE_VIEWS)
+
+$(TOP)/atb_top.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib &: $(TOP)/views.stamp
+	$(call views,atb_top)
+
+HANDOFF := build/handoff
+
+handoff: tile top-views
+	mkdir -p $(HANDOFF)/atb_tile $(HANDOFF)/atb_top
+	cp $(TILE)/atb_tile.gds $(TILE)/atb_tile.lef $(TILE_LIBS) $(TILE)/pin_order.txt $(HANDOFF)/atb_tile
+	cp $(TILE)/route.v $(HANDOFF)/atb_tile/atb_tile.v
+	cp $(TILE)/route.spef $(HANDOFF)/atb_tile/atb_tile.spef
+	cp constraints/atb_tile.sdc $(HANDOFF)/atb_tile
+	cp $(TOP)/atb_top.gds $(TOP)/atb_top.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib \
+	  $(HANDOFF)/atb_top
+	cp $(TOP)/route.v $(HANDOFF)/atb_top/atb_top.v
+	cp $(TOP)/route.spef $(HANDOFF)/atb_top/atb_top.spef
+	cp constraints/atb_top.sdc $(HANDOFF)/atb_top
 
 check-floorplan: $(TILE)/route.odb $(TOP)/place.odb
 	$(call check_floorplan,atb_tile,$(TILE)/route.def,)

@@ -21,11 +21,11 @@ The Makefile builds every view from a clean checkout.
      - merged, tiles and SRAMs included
      - own
    * - LEF
-     - abstract with pins, obstructions and the free M7 tracks
+     - abstract with pins and obstructions
      - own (read by the top)
    * - Liberty
-     - SS and FF
-     - SS and FF (read by the top)
+     - SS, TT and FF
+     - SS, TT and FF (read by the top)
    * - netlist
      - routed, with the tiles as instances
      - routed
@@ -42,8 +42,8 @@ The Makefile builds every view from a clean checkout.
 Outline and pins
 ----------------
 
-The die is about 480 x 210 um. It is fixed at RTL freeze from the placed cell area, and the LEF gives the final
-figure. Nothing connects on the north or east edge.
+The die is 408.24 x 187.65 um (run route-2), and each tile 93.42 x 46.71 um. Nothing connects on the north or
+east edge.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +57,9 @@ figure. Nothing connects on the north or east edge.
      - M4 and M6
      - 177
    * - south, centred
-     - ``fab_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[73:0]``, ``scan_out[73:0]``
+     - ``fab_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[75:0]``, ``scan_out[75:0]``
      - M7
-     - 670
+     - 674
    * - whole top face
      - ``VDD``, ``VSS`` straps
      - M9
@@ -72,21 +72,22 @@ the mean clock arrival at the block's port registers.
 Routing and power
 -----------------
 
-- The block routes M1 to M7. One M7 track in three is kept empty over the whole block for the chip's buses, and
-  the LEF's M7 obstructions leave those tracks open.
+- The block routes M1 to M7. One M7 track in three is kept empty over the whole block for the chip's buses.
+  The abstract written by the flow still obstructs all of M7, so the chip cannot yet route on those tracks from
+  the LEF alone. Cutting the free tracks out of that obstruction is open.
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.5% inside each tile and 1.5% in the top. The top's share assumes
   each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that
   assumption.
 - The block's power is taken from the sustained-workload run, with the SRAMs counted at 6 mW (256x256) and 2 mW
-  (the others). The figure is to be measured.
+  (the others). Each tile draws 2.82 mW at TT in that run (run signoff-tile-2).
 
 Clock
 -----
 
 ``clk`` enters on the south edge, centred, and one tree inside the block serves the top, the tiles and the SRAMs.
-The chip balances its own clock to the insertion delay from the ``clk`` pin to the port registers, which is to be
-measured on the routed top and given in its Liberty views. The block has no other clock, and no clock leaves it.
+The chip balances its own clock to the insertion delay from the ``clk`` pin to the port registers, about 400 ps
+at SS on the routed top (run route-1), which its Liberty views give. The block has no other clock, and no clock leaves it.
 In shift mode ``clk`` runs at 100 MHz.
 
 Scan
@@ -102,13 +103,14 @@ Scan
      - 1
      - shift enable, low in function
    * - ``scan_in``
-     - 74
+     - 76
      - chain inputs
    * - ``scan_out``
-     - 74
+     - 76
      - chain outputs
 
-There are 74 chains. Bit 8t + i is chain i of tile t (64 chains), and bits 64 to 73 are the top's own. No chain
+There are 76 chains. Bit 8t + i is chain i of tile t (64 chains of 273 flops), and bits 64 to 75 are the top's
+own twelve (256 or 257 flops). No chain
 has more than 300 flops. The scan flops have an inverting output, so each chain inverts once per flop. The
 netlist gives the order and length of each chain.
 

@@ -80,6 +80,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 23 (M7)
      - 0
      - 4,630 um2 (38,372 cells)
+   * - signoff-tile-2
+     - tile
+     - whole sign-off, PASS
+     - +103.6
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 2,425 um2, 58.0%
 
 Records of the runs that decided something:
 
@@ -87,3 +96,4 @@ Records of the runs that decided something:
 - `route-1 <route-1.rst>`_
 - `signoff-tile-1 <signoff-tile-1.rst>`_
 - `route-2 <route-2.rst>`_
+- `signoff-tile-2 <signoff-tile-2.rst>`_
