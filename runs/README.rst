@@ -97,3 +97,4 @@ Records of the runs that decided something:
 - `signoff-tile-1 <signoff-tile-1.rst>`_
 - `route-2 <route-2.rst>`_
 - `signoff-tile-2 <signoff-tile-2.rst>`_
+- `mutants-1 <mutants-1.rst>`_

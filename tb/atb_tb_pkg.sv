@@ -536,15 +536,20 @@ package atb_tb_pkg;
       end
     endfunction
 
+    function void key_beat(input int row, input int pair, input int bank, input bit block_last, input bit first,
+                           input bit last, input logic [63:0] score, input logic [63:0] dprob);
+      te_beat_t beat;
+
+      beat = make_beat(row, pair, bank, block_last, first, last);
+      beat.score = score;
+      beat.dprob = dprob;
+      push_beat(beat, 0);
+    endfunction
+
     // Both keys get the operands, key B with a small change in the low bits.
     function void corner_beat(input int row, input int pair, input int bank, input bit first, input bit last,
                               input logic [31:0] score, input logic [31:0] dprob);
-      te_beat_t beat;
-
-      beat = make_beat(row, pair, bank, 1'b0, first, last);
-      beat.score = {score ^ 32'h0000_0100, score};
-      beat.dprob = {dprob ^ 32'h0000_0200, dprob};
-      push_beat(beat, 0);
+      key_beat(row, pair, bank, 1'b0, first, last, {score ^ 32'h0000_0100, score}, {dprob ^ 32'h0000_0200, dprob});
     endfunction
   endclass
 

@@ -305,6 +305,10 @@
 
   task automatic test_corners();
     ds_result_t check;
+    logic [15:0] values [64];
+    logic [15:0] beyond [4] = '{16'h4000, 16'hC080, 16'h4200, 16'h3F80};
+    logic [31:0] zero_dprob [4] = '{32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h807F_FFFF};
+    int halfway_rows [3] = '{27, 28, 30};
 
     garbage = 1'b1;
     traffic.clear_banks();
@@ -459,6 +463,55 @@
     traffic.bank_read_clear(0);
     traffic.bank_read_clear(1);
     check_quiet_status("random specials");
+    traffic.status_clear(16'h003F);
+
+    // dP of either zero sign or subnormal against a D that lies halfway between two BF16 values, so that the
+    // rounding of dP - D sees no sticky bit from dP
+    traffic.corner_row(27, 16'h3F80, 32'h0000_0000, 32'h3F81_8000);
+    traffic.corner_row(28, 16'h3F80, 32'h0000_0000, 32'h3F80_8000);
+    traffic.corner_row(30, 16'h3F80, 32'h0000_0000, 32'hC101_8000);
+    traffic.angle_table(2, 16'h3F80, 16'h3F00);
+    traffic.angle_table(0, 16'h3F00, 16'h3E80);
+    traffic.angle_table(1, 16'h3F00, 16'h3E80);
+    wait_fabric(4000, "rows with halfway D");
+    check = model_ds(32'h0000_0000, 32'h8000_0000, 32'h0000_0000, 32'h3F80_8000);
+    if (check.ds != 16'hBF80) fail($sformatf("model gives dS %04h for -0 against a halfway D", check.ds));
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        traffic.key_beat(halfway_rows[r], 2, 0, 1'b0, r == 0 && k == 0, r == 2 && k == 3, '0,
+                         {zero_dprob[3 - k], zero_dprob[k]});
+      end
+    end
+
+    // lane sums with the leading one at bit 28 of the accumulator, 33 and 64 products of either sign
+    for (int i = 0; i < 33; i++) begin
+      traffic.key_beat(24, 0, 0, 1'b0, i == 0, i == 32, '0, {32'hBFFF_0000, 32'h3FFF_0000});
+    end
+    for (int i = 0; i < 64; i++) begin
+      traffic.key_beat(24, 1, 0, 1'b1, i == 0, i == 63, '0, {32'h3FFF_0000, 32'hBFFF_0000});
+    end
+    traffic.bank_read_clear(0);
+    check_quiet_status("halfway D and sums at bit 28");
+    expect_model(F_PROB_SPECIAL, 0, "halfway D and sums at bit 28");
+    expect_model(F_DRAIN_SPECIAL, 0, "halfway D and sums at bit 28");
+
+    // dS of +/-2^127 times q of +/-0.5 to 32: products up to ep 254 stay finite and those above are infinities,
+    // first in the even lanes of each pair and then in the odd ones
+    for (int d = 0; d < 64; d++) values[d] = d % 2 == 0 ? beyond[(d / 2) % 4] : 16'h3F00;
+    traffic.send_row_query(29, values);
+    traffic.send_row_stat(29, 32'h0000_0000, 32'h0000_0000);
+    for (int d = 0; d < 64; d++) values[d] = d % 2 == 1 ? beyond[(d / 2) % 4] : 16'h3F00;
+    traffic.send_row_query(31, values);
+    traffic.send_row_stat(31, 32'h0000_0000, 32'h0000_0000);
+    traffic.angle_table(2, 16'h3F80, 16'h0000);
+    traffic.angle_table(3, 16'h3F80, 16'h0000);
+    wait_fabric(4000, "rows for products beyond the range");
+    traffic.key_beat(29, 2, 1, 1'b0, 1'b1, 1'b1, '0, {32'hFF00_0000, 32'h7F00_0000});
+    traffic.key_beat(31, 3, 1, 1'b1, 1'b1, 1'b1, '0, {32'h7F00_0000, 32'hFF00_0000});
+    traffic.bank_read_clear(1);
+    check_quiet_status("products beyond the range");
+    expect_model(F_PROB_SPECIAL, 0, "products beyond the range");
+    expect_model(F_DRAIN_SPECIAL, 1, "products beyond the range");
   endtask
 
   // MALFORMED PACKETS
