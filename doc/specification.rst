@@ -340,13 +340,12 @@ Top outline
   facing north, and the north row MX with its pins facing south.
 - Column c holds tile 2c in the north row and tile 2c+1 in the south row, with query SRAM c in the spine between
   them. The low half of that SRAM's word goes to tile 2c and the high half to tile 2c+1.
-- Channels between tiles are 10.3 um wide and 12 um at most, with no cells in them. At 10.0 um with the present
-  tile width the power grid generator dropped every M6 VSS strap, for a reason not found, so 10.3 is used.
+- Channels between tiles are 10 um wide and 12 um at most, with no cells in them.
 - The spine is about 92 um high, set by the 84 um query SRAMs and about 4 um clear above and below them. Its west
   part holds the stream interface, the row-statistics SRAM and the probability pipeline. Its centre holds the
   fabric decoder, configuration, post-processing, the cosine and sine SRAM and both banks. Each column holds its
   query SRAM, its broadcast register and its drain register stage.
-- The die is 408.2 x 187.7 um (run route-2): four tiles of 93.4 um and three channels of 10.3 um across, two
+- The die is 406.9 x 187.7 um (run route-3): four tiles of 93.4 um and three channels of 10 um across, two
   tiles of 46.7 um and the spine up, and about 1 um of clearance at each edge.
 
 Pins of the top:
@@ -375,7 +374,8 @@ Layers
 
 - The top routes M1 to M7, and the tiles M1 to M5.
 - One M7 track in three is left empty over the whole die for the chip's own buses. Routing blockages keep them
-  free, and global routing sees M7 with a third less capacity. Supply shapes keep off them too.
+  free, and global routing sees M7 with a third less capacity. Supply shapes keep off them too. The blockages are
+  added after the power grid, because the grid generator dropped the VSS straps beside them.
 - M8 and M9 carry the supply only. The top's supply pins are its M9 straps, and the grid reaches the tiles' M5
   straps and the top's cell rails through M6 and M7.
 

@@ -89,6 +89,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 0
      - 2,425 um2, 58.0%
+   * - route-3
+     - top
+     - detailed route, GDS
+     - +12.9
+     - 0
+     - +7.2
+     - 23 (M7)
+     - 0
+     - 4,559 um2 (37,750 cells)
 
 Records of the runs that decided something:
 
@@ -98,3 +107,4 @@ Records of the runs that decided something:
 - `route-2 <route-2.rst>`_
 - `signoff-tile-2 <signoff-tile-2.rst>`_
 - `mutants-1 <mutants-1.rst>`_
+- `route-3 <route-3.rst>`_

@@ -102,12 +102,6 @@ set m7_half [expr {[$m7 getWidth] / 2}]
 set die [$block getDieArea]
 set reserved 0
 set m7_x [$m7_grid getGridX]
-for {set index 0} {$index < [llength $m7_x]} {incr index 3} {
-  set x [lindex $m7_x $index]
-  odb::dbObstruction_create $block $m7 [expr {$x - $m7_half}] [$die yMin] [expr {$x + $m7_half}] [$die yMax]
-  incr reserved
-}
-puts "reserved M7 tracks: $reserved"
 set_global_routing_layer_adjustment M7 0.34
 
 # TAPS
@@ -194,3 +188,14 @@ foreach pin $south_pins {
   place_pin -pin_name $pin -layer M7 -location [list $x 0] -force_to_die_boundary
   incr first_track 3
 }
+
+# M7 RESERVATION BLOCKAGES
+# The blockages go in after the grid. Present while the grid was built, they cost VSS every M7 strap but one,
+# on the free track just west of each reserved one, and the VSS drop read 93%; the straps keep the LEF spacing
+# to them either way.
+for {set index 0} {$index < [llength $m7_x]} {incr index 3} {
+  set x [lindex $m7_x $index]
+  odb::dbObstruction_create $block $m7 [expr {$x - $m7_half}] [$die yMin] [expr {$x + $m7_half}] [$die yMax]
+  incr reserved
+}
+puts "reserved M7 tracks: $reserved"

@@ -7,7 +7,7 @@ set macro_libs [list build/atb_tile/atb_tile_[string tolower $corner].lib $platf
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
 # FLOORPLAN
-set channel 10.3                                ;# between tiles of a row; at 10.0 with the 93.4 um tile the grid lost every M6 VSS strap (PDN-0179)
+set channel 10.0                                ;# between tiles of a row
 set spine_gap 4.0                               ;# between a tile row and the query SRAMs
 set edge_margin 1.08
 set macro_halo 1.08
