@@ -58,7 +58,7 @@ same figures). Flat timing reads the routed top and the routed tile for each of 
      - worst +96.5 ps in every tile, none under 40 ps
      - not judged
 
-The loop report's summary and the worst bit of each lane are in ``route-2-loop-report.txt``, an excerpt of the
+The loop report's summary and the worst bit of each lane are in ``route-3-loop-report.txt`` (rerun on route-3, which gave the same loop figures), an excerpt of the
 report that ``scripts/flat_timing.tcl`` writes. The other checks passed: SLVT 3.9% (tile) and 11.9% (top), every
 chain traced and shifted (tile 8 chains of 273 flops, top 12 of 256 to 257, the 64 tile chains 273 each), and
 every control output known after reset in the four-state simulation of the RTL and of the routed netlist.
