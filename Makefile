@@ -188,7 +188,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_TARGETS := model-test function-tile function-top bench-sim tile-place tile-equiv tile-equiv-fault tile-early \
   top-early check-floorplan
 SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan flat-timing check-slvt scan-shift reset-x

@@ -108,3 +108,4 @@ Records of the runs that decided something:
 - `signoff-tile-2 <signoff-tile-2.rst>`_
 - `mutants-1 <mutants-1.rst>`_
 - `route-3 <route-3.rst>`_
+- `RTL freeze <rtl-freeze.rst>`_
