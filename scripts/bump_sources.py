@@ -29,12 +29,13 @@ lines = ["[power]"]
 for net, (x_phase, y_phase) in (("VDD", (1, 0.0)), ("VSS", (0, PITCH / 2))):
     columns = straps[net][x_phase::2]
     points = []
-    y = low + PAD / 2 + y_phase
-    while y + PAD / 2 <= high:
+    # Pads stand fully on the strap, clear of its ends by a grid step, so that every point lies on the wire.
+    y = low + 0.01 + PAD / 2 + y_phase
+    while y + PAD / 2 <= high - 0.01:
         for x in columns:
             for step in range(POINTS_PER_PAD):
                 offset = -PAD / 2 + step * PAD / (POINTS_PER_PAD - 1)
-                points.append(f'["M9", {x:.2f}, {y + offset:.2f}]')
+                points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
         y += PITCH
     lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
 print("\n".join(lines))

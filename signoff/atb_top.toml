@@ -42,5 +42,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Feed points of the IR analysis: the core's bumps, one 16 um pad every 50 um for each rail on the M9 straps,
 # written by scripts/bump_sources.py from the routed top's DEF.
 [power]
-sources.VDD = [["M9", 33.28, 1.07], ["M9", 33.28, 5.07], ["M9", 33.28, 9.07], ["M9", 33.28, 13.07], ["M9", 33.28, 17.07], ["M9", 83.28, 1.07], ["M9", 83.28, 5.07], ["M9", 83.28, 9.07], ["M9", 83.28, 13.07], ["M9", 83.28, 17.07], ["M9", 133.28, 1.07], ["M9", 133.28, 5.07], ["M9", 133.28, 9.07], ["M9", 133.28, 13.07], ["M9", 133.28, 17.07], ["M9", 183.28, 1.07], ["M9", 183.28, 5.07], ["M9", 183.28, 9.07], ["M9", 183.28, 13.07], ["M9", 183.28, 17.07], ["M9", 233.28, 1.07], ["M9", 233.28, 5.07], ["M9", 233.28, 9.07], ["M9", 233.28, 13.07], ["M9", 233.28, 17.07], ["M9", 283.28, 1.07], ["M9", 283.28, 5.07], ["M9", 283.28, 9.07], ["M9", 283.28, 13.07], ["M9", 283.28, 17.07], ["M9", 333.28, 1.07], ["M9", 333.28, 5.07], ["M9", 333.28, 9.07], ["M9", 333.28, 13.07], ["M9", 333.28, 17.07], ["M9", 383.28, 1.07], ["M9", 383.28, 5.07], ["M9", 383.28, 9.07], ["M9", 383.28, 13.07], ["M9", 383.28, 17.07], ["M9", 33.28, 51.07], ["M9", 33.28, 55.07], ["M9", 33.28, 59.07], ["M9", 33.28, 63.07], ["M9", 33.28, 67.07], ["M9", 83.28, 51.07], ["M9", 83.28, 55.07], ["M9", 83.28, 59.07], ["M9", 83.28, 63.07], ["M9", 83.28, 67.07], ["M9", 133.28, 51.07], ["M9", 133.28, 55.07], ["M9", 133.28, 59.07], ["M9", 133.28, 63.07], ["M9", 133.28, 67.07], ["M9", 183.28, 51.07], ["M9", 183.28, 55.07], ["M9", 183.28, 59.07], ["M9", 183.28, 63.07], ["M9", 183.28, 67.07], ["M9", 233.28, 51.07], ["M9", 233.28, 55.07], ["M9", 233.28, 59.07], ["M9", 233.28, 63.07], ["M9", 233.28, 67.07], ["M9", 283.28, 51.07], ["M9", 283.28, 55.07], ["M9", 283.28, 59.07], ["M9", 283.28, 63.07], ["M9", 283.28, 67.07], ["M9", 333.28, 51.07], ["M9", 333.28, 55.07], ["M9", 333.28, 59.07], ["M9", 333.28, 63.07], ["M9", 333.28, 67.07], ["M9", 383.28, 51.07], ["M9", 383.28, 55.07], ["M9", 383.28, 59.07], ["M9", 383.28, 63.07], ["M9", 383.28, 67.07], ["M9", 33.28, 101.07], ["M9", 33.28, 105.07], ["M9", 33.28, 109.07], ["M9", 33.28, 113.07], ["M9", 33.28, 117.07], ["M9", 83.28, 101.07], ["M9", 83.28, 105.07], ["M9", 83.28, 109.07], ["M9", 83.28, 113.07], ["M9", 83.28, 117.07], ["M9", 133.28, 101.07], ["M9", 133.28, 105.07], ["M9", 133.28, 109.07], ["M9", 133.28, 113.07], ["M9", 133.28, 117.07], ["M9", 183.28, 101.07], ["M9", 183.28, 105.07], ["M9", 183.28, 109.07], ["M9", 183.28, 113.07], ["M9", 183.28, 117.07], ["M9", 233.28, 101.07], ["M9", 233.28, 105.07], ["M9", 233.28, 109.07], ["M9", 233.28, 113.07], ["M9", 233.28, 117.07], ["M9", 283.28, 101.07], ["M9", 283.28, 105.07], ["M9", 283.28, 109.07], ["M9", 283.28, 113.07], ["M9", 283.28, 117.07], ["M9", 333.28, 101.07], ["M9", 333.28, 105.07], ["M9", 333.28, 109.07], ["M9", 333.28, 113.07], ["M9", 333.28, 117.07], ["M9", 383.28, 101.07], ["M9", 383.28, 105.07], ["M9", 383.28, 109.07], ["M9", 383.28, 113.07], ["M9", 383.28, 117.07], ["M9", 33.28, 151.07], ["M9", 33.28, 155.07], ["M9", 33.28, 159.07], ["M9", 33.28, 163.07], ["M9", 33.28, 167.07], ["M9", 83.28, 151.07], ["M9", 83.28, 155.07], ["M9", 83.28, 159.07], ["M9", 83.28, 163.07], ["M9", 83.28, 167.07], ["M9", 133.28, 151.07], ["M9", 133.28, 155.07], ["M9", 133.28, 159.07], ["M9", 133.28, 163.07], ["M9", 133.28, 167.07], ["M9", 183.28, 151.07], ["M9", 183.28, 155.07], ["M9", 183.28, 159.07], ["M9", 183.28, 163.07], ["M9", 183.28, 167.07], ["M9", 233.28, 151.07], ["M9", 233.28, 155.07], ["M9", 233.28, 159.07], ["M9", 233.28, 163.07], ["M9", 233.28, 167.07], ["M9", 283.28, 151.07], ["M9", 283.28, 155.07], ["M9", 283.28, 159.07], ["M9", 283.28, 163.07], ["M9", 283.28, 167.07], ["M9", 333.28, 151.07], ["M9", 333.28, 155.07], ["M9", 333.28, 159.07], ["M9", 333.28, 163.07], ["M9", 333.28, 167.07], ["M9", 383.28, 151.07], ["M9", 383.28, 155.07], ["M9", 383.28, 159.07], ["M9", 383.28, 163.07], ["M9", 383.28, 167.07]]
-sources.VSS = [["M9", 5.08, 26.07], ["M9", 5.08, 30.07], ["M9", 5.08, 34.07], ["M9", 5.08, 38.07], ["M9", 5.08, 42.07], ["M9", 55.08, 26.07], ["M9", 55.08, 30.07], ["M9", 55.08, 34.07], ["M9", 55.08, 38.07], ["M9", 55.08, 42.07], ["M9", 105.08, 26.07], ["M9", 105.08, 30.07], ["M9", 105.08, 34.07], ["M9", 105.08, 38.07], ["M9", 105.08, 42.07], ["M9", 155.08, 26.07], ["M9", 155.08, 30.07], ["M9", 155.08, 34.07], ["M9", 155.08, 38.07], ["M9", 155.08, 42.07], ["M9", 205.08, 26.07], ["M9", 205.08, 30.07], ["M9", 205.08, 34.07], ["M9", 205.08, 38.07], ["M9", 205.08, 42.07], ["M9", 255.08, 26.07], ["M9", 255.08, 30.07], ["M9", 255.08, 34.07], ["M9", 255.08, 38.07], ["M9", 255.08, 42.07], ["M9", 305.08, 26.07], ["M9", 305.08, 30.07], ["M9", 305.08, 34.07], ["M9", 305.08, 38.07], ["M9", 305.08, 42.07], ["M9", 355.08, 26.07], ["M9", 355.08, 30.07], ["M9", 355.08, 34.07], ["M9", 355.08, 38.07], ["M9", 355.08, 42.07], ["M9", 405.08, 26.07], ["M9", 405.08, 30.07], ["M9", 405.08, 34.07], ["M9", 405.08, 38.07], ["M9", 405.08, 42.07], ["M9", 5.08, 76.07], ["M9", 5.08, 80.07], ["M9", 5.08, 84.07], ["M9", 5.08, 88.07], ["M9", 5.08, 92.07], ["M9", 55.08, 76.07], ["M9", 55.08, 80.07], ["M9", 55.08, 84.07], ["M9", 55.08, 88.07], ["M9", 55.08, 92.07], ["M9", 105.08, 76.07], ["M9", 105.08, 80.07], ["M9", 105.08, 84.07], ["M9", 105.08, 88.07], ["M9", 105.08, 92.07], ["M9", 155.08, 76.07], ["M9", 155.08, 80.07], ["M9", 155.08, 84.07], ["M9", 155.08, 88.07], ["M9", 155.08, 92.07], ["M9", 205.08, 76.07], ["M9", 205.08, 80.07], ["M9", 205.08, 84.07], ["M9", 205.08, 88.07], ["M9", 205.08, 92.07], ["M9", 255.08, 76.07], ["M9", 255.08, 80.07], ["M9", 255.08, 84.07], ["M9", 255.08, 88.07], ["M9", 255.08, 92.07], ["M9", 305.08, 76.07], ["M9", 305.08, 80.07], ["M9", 305.08, 84.07], ["M9", 305.08, 88.07], ["M9", 305.08, 92.07], ["M9", 355.08, 76.07], ["M9", 355.08, 80.07], ["M9", 355.08, 84.07], ["M9", 355.08, 88.07], ["M9", 355.08, 92.07], ["M9", 405.08, 76.07], ["M9", 405.08, 80.07], ["M9", 405.08, 84.07], ["M9", 405.08, 88.07], ["M9", 405.08, 92.07], ["M9", 5.08, 126.07], ["M9", 5.08, 130.07], ["M9", 5.08, 134.07], ["M9", 5.08, 138.07], ["M9", 5.08, 142.07], ["M9", 55.08, 126.07], ["M9", 55.08, 130.07], ["M9", 55.08, 134.07], ["M9", 55.08, 138.07], ["M9", 55.08, 142.07], ["M9", 105.08, 126.07], ["M9", 105.08, 130.07], ["M9", 105.08, 134.07], ["M9", 105.08, 138.07], ["M9", 105.08, 142.07], ["M9", 155.08, 126.07], ["M9", 155.08, 130.07], ["M9", 155.08, 134.07], ["M9", 155.08, 138.07], ["M9", 155.08, 142.07], ["M9", 205.08, 126.07], ["M9", 205.08, 130.07], ["M9", 205.08, 134.07], ["M9", 205.08, 138.07], ["M9", 205.08, 142.07], ["M9", 255.08, 126.07], ["M9", 255.08, 130.07], ["M9", 255.08, 134.07], ["M9", 255.08, 138.07], ["M9", 255.08, 142.07], ["M9", 305.08, 126.07], ["M9", 305.08, 130.07], ["M9", 305.08, 134.07], ["M9", 305.08, 138.07], ["M9", 305.08, 142.07], ["M9", 355.08, 126.07], ["M9", 355.08, 130.07], ["M9", 355.08, 134.07], ["M9", 355.08, 138.07], ["M9", 355.08, 142.07], ["M9", 405.08, 126.07], ["M9", 405.08, 130.07], ["M9", 405.08, 134.07], ["M9", 405.08, 138.07], ["M9", 405.08, 142.07]]
+sources.VDD = [["M9", 33.280, 1.081], ["M9", 33.280, 5.081], ["M9", 33.280, 9.081], ["M9", 33.280, 13.081], ["M9", 33.280, 17.081], ["M9", 83.280, 1.081], ["M9", 83.280, 5.081], ["M9", 83.280, 9.081], ["M9", 83.280, 13.081], ["M9", 83.280, 17.081], ["M9", 133.280, 1.081], ["M9", 133.280, 5.081], ["M9", 133.280, 9.081], ["M9", 133.280, 13.081], ["M9", 133.280, 17.081], ["M9", 183.280, 1.081], ["M9", 183.280, 5.081], ["M9", 183.280, 9.081], ["M9", 183.280, 13.081], ["M9", 183.280, 17.081], ["M9", 233.280, 1.081], ["M9", 233.280, 5.081], ["M9", 233.280, 9.081], ["M9", 233.280, 13.081], ["M9", 233.280, 17.081], ["M9", 283.280, 1.081], ["M9", 283.280, 5.081], ["M9", 283.280, 9.081], ["M9", 283.280, 13.081], ["M9", 283.280, 17.081], ["M9", 333.280, 1.081], ["M9", 333.280, 5.081], ["M9", 333.280, 9.081], ["M9", 333.280, 13.081], ["M9", 333.280, 17.081], ["M9", 383.280, 1.081], ["M9", 383.280, 5.081], ["M9", 383.280, 9.081], ["M9", 383.280, 13.081], ["M9", 383.280, 17.081], ["M9", 33.280, 51.081], ["M9", 33.280, 55.081], ["M9", 33.280, 59.081], ["M9", 33.280, 63.081], ["M9", 33.280, 67.081], ["M9", 83.280, 51.081], ["M9", 83.280, 55.081], ["M9", 83.280, 59.081], ["M9", 83.280, 63.081], ["M9", 83.280, 67.081], ["M9", 133.280, 51.081], ["M9", 133.280, 55.081], ["M9", 133.280, 59.081], ["M9", 133.280, 63.081], ["M9", 133.280, 67.081], ["M9", 183.280, 51.081], ["M9", 183.280, 55.081], ["M9", 183.280, 59.081], ["M9", 183.280, 63.081], ["M9", 183.280, 67.081], ["M9", 233.280, 51.081], ["M9", 233.280, 55.081], ["M9", 233.280, 59.081], ["M9", 233.280, 63.081], ["M9", 233.280, 67.081], ["M9", 283.280, 51.081], ["M9", 283.280, 55.081], ["M9", 283.280, 59.081], ["M9", 283.280, 63.081], ["M9", 283.280, 67.081], ["M9", 333.280, 51.081], ["M9", 333.280, 55.081], ["M9", 333.280, 59.081], ["M9", 333.280, 63.081], ["M9", 333.280, 67.081], ["M9", 383.280, 51.081], ["M9", 383.280, 55.081], ["M9", 383.280, 59.081], ["M9", 383.280, 63.081], ["M9", 383.280, 67.081], ["M9", 33.280, 101.081], ["M9", 33.280, 105.081], ["M9", 33.280, 109.081], ["M9", 33.280, 113.081], ["M9", 33.280, 117.081], ["M9", 83.280, 101.081], ["M9", 83.280, 105.081], ["M9", 83.280, 109.081], ["M9", 83.280, 113.081], ["M9", 83.280, 117.081], ["M9", 133.280, 101.081], ["M9", 133.280, 105.081], ["M9", 133.280, 109.081], ["M9", 133.280, 113.081], ["M9", 133.280, 117.081], ["M9", 183.280, 101.081], ["M9", 183.280, 105.081], ["M9", 183.280, 109.081], ["M9", 183.280, 113.081], ["M9", 183.280, 117.081], ["M9", 233.280, 101.081], ["M9", 233.280, 105.081], ["M9", 233.280, 109.081], ["M9", 233.280, 113.081], ["M9", 233.280, 117.081], ["M9", 283.280, 101.081], ["M9", 283.280, 105.081], ["M9", 283.280, 109.081], ["M9", 283.280, 113.081], ["M9", 283.280, 117.081], ["M9", 333.280, 101.081], ["M9", 333.280, 105.081], ["M9", 333.280, 109.081], ["M9", 333.280, 113.081], ["M9", 333.280, 117.081], ["M9", 383.280, 101.081], ["M9", 383.280, 105.081], ["M9", 383.280, 109.081], ["M9", 383.280, 113.081], ["M9", 383.280, 117.081], ["M9", 33.280, 151.081], ["M9", 33.280, 155.081], ["M9", 33.280, 159.081], ["M9", 33.280, 163.081], ["M9", 33.280, 167.081], ["M9", 83.280, 151.081], ["M9", 83.280, 155.081], ["M9", 83.280, 159.081], ["M9", 83.280, 163.081], ["M9", 83.280, 167.081], ["M9", 133.280, 151.081], ["M9", 133.280, 155.081], ["M9", 133.280, 159.081], ["M9", 133.280, 163.081], ["M9", 133.280, 167.081], ["M9", 183.280, 151.081], ["M9", 183.280, 155.081], ["M9", 183.280, 159.081], ["M9", 183.280, 163.081], ["M9", 183.280, 167.081], ["M9", 233.280, 151.081], ["M9", 233.280, 155.081], ["M9", 233.280, 159.081], ["M9", 233.280, 163.081], ["M9", 233.280, 167.081], ["M9", 283.280, 151.081], ["M9", 283.280, 155.081], ["M9", 283.280, 159.081], ["M9", 283.280, 163.081], ["M9", 283.280, 167.081], ["M9", 333.280, 151.081], ["M9", 333.280, 155.081], ["M9", 333.280, 159.081], ["M9", 333.280, 163.081], ["M9", 333.280, 167.081], ["M9", 383.280, 151.081], ["M9", 383.280, 155.081], ["M9", 383.280, 159.081], ["M9", 383.280, 163.081], ["M9", 383.280, 167.081]]
+sources.VSS = [["M9", 5.080, 26.081], ["M9", 5.080, 30.081], ["M9", 5.080, 34.081], ["M9", 5.080, 38.081], ["M9", 5.080, 42.081], ["M9", 55.080, 26.081], ["M9", 55.080, 30.081], ["M9", 55.080, 34.081], ["M9", 55.080, 38.081], ["M9", 55.080, 42.081], ["M9", 105.080, 26.081], ["M9", 105.080, 30.081], ["M9", 105.080, 34.081], ["M9", 105.080, 38.081], ["M9", 105.080, 42.081], ["M9", 155.080, 26.081], ["M9", 155.080, 30.081], ["M9", 155.080, 34.081], ["M9", 155.080, 38.081], ["M9", 155.080, 42.081], ["M9", 205.080, 26.081], ["M9", 205.080, 30.081], ["M9", 205.080, 34.081], ["M9", 205.080, 38.081], ["M9", 205.080, 42.081], ["M9", 255.080, 26.081], ["M9", 255.080, 30.081], ["M9", 255.080, 34.081], ["M9", 255.080, 38.081], ["M9", 255.080, 42.081], ["M9", 305.080, 26.081], ["M9", 305.080, 30.081], ["M9", 305.080, 34.081], ["M9", 305.080, 38.081], ["M9", 305.080, 42.081], ["M9", 355.080, 26.081], ["M9", 355.080, 30.081], ["M9", 355.080, 34.081], ["M9", 355.080, 38.081], ["M9", 355.080, 42.081], ["M9", 405.080, 26.081], ["M9", 405.080, 30.081], ["M9", 405.080, 34.081], ["M9", 405.080, 38.081], ["M9", 405.080, 42.081], ["M9", 5.080, 76.081], ["M9", 5.080, 80.081], ["M9", 5.080, 84.081], ["M9", 5.080, 88.081], ["M9", 5.080, 92.081], ["M9", 55.080, 76.081], ["M9", 55.080, 80.081], ["M9", 55.080, 84.081], ["M9", 55.080, 88.081], ["M9", 55.080, 92.081], ["M9", 105.080, 76.081], ["M9", 105.080, 80.081], ["M9", 105.080, 84.081], ["M9", 105.080, 88.081], ["M9", 105.080, 92.081], ["M9", 155.080, 76.081], ["M9", 155.080, 80.081], ["M9", 155.080, 84.081], ["M9", 155.080, 88.081], ["M9", 155.080, 92.081], ["M9", 205.080, 76.081], ["M9", 205.080, 80.081], ["M9", 205.080, 84.081], ["M9", 205.080, 88.081], ["M9", 205.080, 92.081], ["M9", 255.080, 76.081], ["M9", 255.080, 80.081], ["M9", 255.080, 84.081], ["M9", 255.080, 88.081], ["M9", 255.080, 92.081], ["M9", 305.080, 76.081], ["M9", 305.080, 80.081], ["M9", 305.080, 84.081], ["M9", 305.080, 88.081], ["M9", 305.080, 92.081], ["M9", 355.080, 76.081], ["M9", 355.080, 80.081], ["M9", 355.080, 84.081], ["M9", 355.080, 88.081], ["M9", 355.080, 92.081], ["M9", 405.080, 76.081], ["M9", 405.080, 80.081], ["M9", 405.080, 84.081], ["M9", 405.080, 88.081], ["M9", 405.080, 92.081], ["M9", 5.080, 126.081], ["M9", 5.080, 130.081], ["M9", 5.080, 134.081], ["M9", 5.080, 138.081], ["M9", 5.080, 142.081], ["M9", 55.080, 126.081], ["M9", 55.080, 130.081], ["M9", 55.080, 134.081], ["M9", 55.080, 138.081], ["M9", 55.080, 142.081], ["M9", 105.080, 126.081], ["M9", 105.080, 130.081], ["M9", 105.080, 134.081], ["M9", 105.080, 138.081], ["M9", 105.080, 142.081], ["M9", 155.080, 126.081], ["M9", 155.080, 130.081], ["M9", 155.080, 134.081], ["M9", 155.080, 138.081], ["M9", 155.080, 142.081], ["M9", 205.080, 126.081], ["M9", 205.080, 130.081], ["M9", 205.080, 134.081], ["M9", 205.080, 138.081], ["M9", 205.080, 142.081], ["M9", 255.080, 126.081], ["M9", 255.080, 130.081], ["M9", 255.080, 134.081], ["M9", 255.080, 138.081], ["M9", 255.080, 142.081], ["M9", 305.080, 126.081], ["M9", 305.080, 130.081], ["M9", 305.080, 134.081], ["M9", 305.080, 138.081], ["M9", 305.080, 142.081], ["M9", 355.080, 126.081], ["M9", 355.080, 130.081], ["M9", 355.080, 134.081], ["M9", 355.080, 138.081], ["M9", 355.080, 142.081], ["M9", 405.080, 126.081], ["M9", 405.080, 130.081], ["M9", 405.080, 134.081], ["M9", 405.080, 138.081], ["M9", 405.080, 142.081]]
