@@ -14,3 +14,19 @@ atb_tile,setup_slack_ns,0.103568
 atb_tile,synth_cells,15318
 atb_tile,timed_endpoints,8824
 atb_tile,wire_length_um,77834.1
+atb_top,bench_drain_cycles,154
+atb_top,bench_ds_latency_cycles,11
+atb_top,bench_late_drain_cycles,150
+atb_top,bench_pass_cycles,256
+atb_top,cell_area_um2,4432.57
+atb_top,core_area_um2,36394.1
+atb_top,die_area_um2,76363
+atb_top,excepted_endpoints,0
+atb_top,exceptions,1
+atb_top,hold_slack_ns,0.006495
+atb_top,period_ns,1.25
+atb_top,power_mw,86.1444
+atb_top,setup_slack_ns,0.04093
+atb_top,synth_cells,17984
+atb_top,timed_endpoints,18564
+atb_top,wire_length_um,512395
