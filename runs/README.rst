@@ -98,6 +98,33 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 23 (M7)
      - 0
      - 4,559 um2 (37,750 cells)
+   * - signoff-top-3
+     - top
+     - whole sign-off, 27 pass, ir and drc fail
+     - +40.9
+     - 0
+     - +6.5
+     - 23 (M7)
+     - 758 (M4.S.2)
+     - 4,433 um2 (37,753 cells)
+   * - route-4 A
+     - top
+     - detailed route, power and ir only
+     - -2.3 (flow)
+     - not read
+     - +4.0
+     - 41 (M7)
+     - 0 (router)
+     - 38,102 cells; VDD 2.05%, VSS 6.24%
+   * - route-4 B
+     - top
+     - detailed route, power and ir only
+     - -76.6 (flow)
+     - not read
+     - +1.3
+     - not read
+     - 0 (router)
+     - 41,815 cells; VDD 3.28%, VSS 3.92%
 
 Records of the runs that decided something:
 
@@ -108,4 +135,6 @@ Records of the runs that decided something:
 - `signoff-tile-2 <signoff-tile-2.rst>`_
 - `mutants-1 <mutants-1.rst>`_
 - `route-3 <route-3.rst>`_
+- `signoff-top-3 <signoff-top-3.rst>`_
+- `route-4 <route-4.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_

@@ -34,3 +34,34 @@ no strap and the placer had packed repair buffers.
 
 Attempt B: no cells in those strips. Placement blockages cover the strips beside every SRAM whose gap to a tile row
 is under 6 um, and the taps and end caps in them are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - attempt B
+   * - VDD drop
+     - 3.21%
+     - 3.28%
+   * - VSS drop
+     - 6.01%
+     - 3.92%
+   * - setup, hold (flow report)
+     - +12.9 ps, +7.2 ps
+     - -76.6 ps, +1.3 ps
+   * - cells
+     - 37,750
+     - 41,815
+   * - detailed route
+     - 0 violations, 5 minutes
+     - 0 violations, 15 minutes
+
+The VSS drop fell by a third, which confirms where it came from, but the buffers that left the strips now drive the
+SRAM pins from further away: the worst setup path runs from a partial-sum register through the bank's read and the
+adder, and the top lost 90 ps. The change was not kept either.
+
+With route-3 (the reservation blockages after the grid), these are three attempts that each found a real part of
+the drop and none that meets 1.5%. The best figures are VDD 2.05% (attempt A) and VSS 3.92% (attempt B). What is
+left is the spine's own grid between the SRAMs and the tile rows: straps over the SRAMs that reach those rows, and
+more M6 straps in the spine, are the next candidates.
