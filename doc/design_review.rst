@@ -86,9 +86,9 @@ made yet is marked not yet run.
      - A 60 ps lead sized at SS is about 33 ps at FF. Hold slack at the SRAM inputs is then about 8 ps, and close
        to nothing for registers early in the tree's spread.
      - serious
-     - The lead is sized at FF, at least 60 ps there and about 110 ps at SS.
+     - The SRAM clock lead is sized at FF, at least 60 ps there and about 110 ps at SS.
      - Hold at FF on every SRAM input pin in the top's sign-off run and in flat timing (``make flat-timing``);
-       the lead measured 66 to 78 ps at FF in run route-1
+       the clock lead measured 66 to 78 ps at FF in run route-1 and 58.7 to 80.2 ps in route-3
    * - R11 dS latency counted one edge short
      - The output register at edge 10 is captured by the tensor engine at edge 11, so six added stages would
        have given 17 cycles.

@@ -394,10 +394,10 @@ take about five buffers on each input. We meet it by skew instead:
 
 - At FF a register's clock to output is about 31 ps, against 50 ps of hold and 8 ps of uncertainty. A lead L of
   the SRAM clock over the launching registers gives a hold slack of about L - 27 ps before any wire delay.
-- The lead is sized at FF, where buffers run at about 0.56 of their SS delay. It must be at least 60 ps at FF,
+- The clock lead is sized at FF, where buffers run at about 0.56 of their SS delay. It must be at least 60 ps at FF,
   which is about 110 ps at SS. A lead sized as 60 ps at SS would shrink to about 33 ps at FF and leave under
   10 ps of slack.
-- Write and address paths lose the lead and keep about 1,000 ps of setup at SS.
+- Write and address paths lose the clock lead and keep about 1,000 ps of setup at SS.
 - Read paths gain it. The query read data leaves the SRAM about 240 ps after its early edge (218 ps derated by
   10%), that is about 130 ps after the registers' edge, and has about 1,050 ps to reach the tile input
   registers.

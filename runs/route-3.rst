@@ -41,7 +41,7 @@ the netlist reader refuses. The nets are now named apart.
      - 23 M7 edges, 0
 
 SRAM clock lead over the registers' mean arrival, at FF: 58.7 to 80.2 ps. The first partial-sum bank is 1.3 ps
-short of the 60 ps that the specification sizes the lead for; hold at its pins is judged by sign-off.
+short of the 60 ps that the specification sizes the clock lead for; hold at its pins is judged by sign-off.
 
 Flat timing and the project's checks on route-3: setup +9.1 ps at SS, hold +7.2 ps at FF, every accumulate-loop
 endpoint at least +96.5 ps (``route-3-loop-report.txt``), SLVT 3.9% in the tile and 9.7% in the top, every chain

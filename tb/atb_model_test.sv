@@ -326,7 +326,7 @@ module atb_model_test;
     return a[30:23] == 8'hFF;
   endfunction
 
-  // LANE HELPERS
+  // LANE SEQUENCES
   task automatic lane_beat(input logic [15:0] ds, input logic [15:0] q, input logic first,
                            input logic [31:0] expected_acc, input logic [7:0] expected_exp,
                            input logic [2:0] expected_flags, input logic [31:0] expected_value);

@@ -92,7 +92,7 @@ detailed_placement
 
 # SRAM BRANCHES
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the tree net near it that leads the registers'
-# mean arrival by the least that meets the lead at the fast corner, where the 50 ps of input hold binds. The
+# mean arrival by the least that meets the clock lead at the fast corner, where the 50 ps of input hold binds. The
 # candidates are tried from the latest, and each choice is timed.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
