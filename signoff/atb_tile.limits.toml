@@ -1,10 +1,10 @@
 # Gradient tile (hardened partition), from the specification
 kind = "block"
 kit = "asap7"
-cells = 56000                  # ceiling: twice the planned 28,000
+cells = 32000                  # ceiling: twice the corrected estimate of 16,000 at sixteen lanes
 
 [limits]
-ir_drop_pct = 0.5              # tile share of the 2% static drop
+ir_drop_pct = 0.3              # tile share of the 2% static drop (0.3% tile + 1.7% top)
 
 [routing]
 top_layer = "M5"
@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.037]
+
+# Outline at 58% utilization of the tile's cells after routing
+[[goal]]
+figure = "die_area_um2"
+max = 4400

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 40000                  # ceiling: twice the planned 20,000 of its own
 
 [limits]
-ir_drop_pct = 1.5              # top share of the 2% static drop
+ir_drop_pct = 1.7              # top share of the 2% static drop (0.3% tile + 1.7% top)
 
 [routing]
 top_layer = "M7"
@@ -76,3 +76,8 @@ max = 272
 [[goal]]
 figure = "bench_ds_latency_cycles"
 max = 16
+
+# Outline: four tile columns with channels of at most 12 um, two tile rows and the SRAM spine
+[[goal]]
+figure = "die_area_um2"
+max = 77500
