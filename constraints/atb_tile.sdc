@@ -17,18 +17,22 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# The scan enable is held low in function and high in shift, so each mode times only its own paths.
-set_case_analysis [expr {$SIGNOFF_MODE eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Function holds the scan enable low. Shift leaves it free with its port budget, so that its tree and the
+# change from shift to capture are timed at the shift clock.
+if {$SIGNOFF_MODE eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # SPINE INTERFACE
-# Every tile port faces the spine of the top. The latest source is the query SRAM's read data, about 240 ps
-# after its clock with the 10% macro derate, whose pin column lies at most 90 um (84 um of SRAM and the 4 um
-# gap) from the tile edge, about 80 ps of buffered M4 to M6. The broadcast and drain registers of the column
-# are as close, and 500 ps each way leaves both levels over 150 ps beyond that.
+# Every tile port faces the spine of the top. The latest source is the query SRAM's read data, an estimate from
+# its typical view: 334 ps after its clock with the top's SRAM derate (218 ps times 1.53), less the SRAM's
+# clock lead of about 110 ps at SS. Its pin column lies at most 90 um (84 um of SRAM and the 4 um gap) from
+# the tile edge, about 80 ps of buffered M4 to M6. The broadcast and drain registers of the column are as
+# close, and 500 ps each way leaves both levels about 200 ps beyond that.
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]

@@ -15,13 +15,25 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-# The SRAMs have a typical view only, so their delays take twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram*}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram*}]
+
+# SRAMS
+# The SRAMs have a typical view only. Their delays take the spread of the kit's own flops between corners
+# (clock to output SS/TT up to 1.46 and FF/TT down to 0.74, from scripts/sram_derates.py) with the 5% OCV, at
+# every corner, and their setup checks take the flops' SS/TT setup ratio. Their hold checks keep the macro's
+# own value, which the specification takes at every corner, and at SS grow by the flops' SS/TT hold ratio.
+set srams [get_lib_cells {*/fakeram*}]
+set_timing_derate -late -cell_delay 1.53 $srams
+set_timing_derate -early -cell_delay 0.70 $srams
+set_timing_derate -late -cell_check 2.20 $srams
+set sram_hold [expr {[info exists SIGNOFF_CORNER] && $SIGNOFF_CORNER eq "SS" ? 1.78 : 1.0}]
+set_timing_derate -early -cell_check $sram_hold $srams
 
 # MODE
-# The scan enable is held low in function and high in shift, so each mode times only its own paths.
-set_case_analysis [expr {$SIGNOFF_MODE eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Function holds the scan enable low. Shift leaves it free with its port budget, so that its tree and the
+# change from shift to capture are timed at the shift clock.
+if {$SIGNOFF_MODE eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set stream_inputs [get_ports te_* -filter "direction == input"]

@@ -66,7 +66,8 @@ east edge.
      -
 
 The stream is timed for an adjacent tensor engine, with 500 ps outside the block in each direction. The fabric
-port, ``rst_n`` and ``scan_en`` are timed with 680 ps outside, for a path across the core. Both budgets count from
+port and ``rst_n`` are timed with 680 ps outside, for a path across the core. ``scan_en`` is held low in the
+functional mode and timed in the shift mode at 100 MHz, with 4 ns outside, like every port in that mode. Both budgets count from
 the mean clock arrival at the block's port registers.
 
 Routing and power
@@ -76,7 +77,7 @@ Routing and power
   The abstract written by the flow still obstructs all of M7, so the chip cannot yet route on those tracks from
   the LEF alone. Cutting the free tracks out of that obstruction is open.
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
-- The static IR drop of 2% a rail is shared as 0.5% inside each tile and 1.5% in the top. The top's share assumes
+- The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
   each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that
   assumption.
 - The block's power is taken from the sustained-workload run, with the SRAMs counted at 6 mW (256x256) and 2 mW

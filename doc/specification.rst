@@ -24,7 +24,7 @@ is repeated here, and where this document summarizes them, they govern.
    * - clock, reset
      - ``clk``, ``rst_n`` (synchronous, active low)
    * - modes
-     - ``func`` (1.25 ns, ``scan_en`` low), ``shift`` (10 ns, ``scan_en`` high)
+     - ``func`` (1.25 ns, ``scan_en`` low), ``shift`` (10 ns, ``scan_en`` free)
    * - shared constants
      - ``rtl/atb_pkg.sv`` (lanes, chain counts, unit latencies)
    * - sign-off configurations
@@ -212,8 +212,35 @@ our own model in ``models/``, which overwrites the addressed word, and the sign-
 models for the macros.
 
 The SRAMs have a typical timing view only (218 ps clock to output, 50 ps setup and 50 ps hold on every input).
-We time them at SS and FF with that view, and sign-off derates instances with only a typical view by 10%.
-Every SRAM timing figure in this document rests on that typical-only abstract model and is an estimate.
+The kit's own cells move far more than 10% between corners, so we scale the SRAMs' view by the spread of
+comparable cells. ``scripts/sram_derates.py`` reads the kit's flops (DFFHQNx1, DFFHQNx2 and the scan flop
+SDFHx1, LVT) at clock slews of 10 to 40 ps and loads of 1.4 to 5.8 fF, which covers what the SRAM pins see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS/TT
+     - FF/TT
+     - Derate on the SRAMs
+   * - clock to output
+     - 1.40 to 1.46
+     - 0.74 to 0.75
+     - late 1.53 (1.46 with 5% OCV), early 0.70 (0.74 less 5%)
+   * - setup
+     - up to 2.10
+     - 0.63 to 0.67
+     - 2.20 on the setup check
+   * - hold
+     - up to 1.70
+     - 0.62 to 0.75
+     - 1.78 on the hold check at SS, none at TT and FF
+
+The delay derates apply at every corner, so the slow read is timed at FF too and the fast one at SS, which
+errs on the safe side for both checks. The hold check keeps the macro's own 50 ps at TT and FF, as this plan has
+taken it from the start, rather than shrink with the flops' ratio. Both levels' constraints and the tile's
+port budgets use these figures. Every SRAM timing figure in this document and in the run records rests on the
+typical-only abstract model and is an estimate.
 
 Tile
 ----
@@ -398,9 +425,9 @@ take about five buffers on each input. We meet it by skew instead:
   which is about 110 ps at SS. A lead sized as 60 ps at SS would shrink to about 33 ps at FF and leave under
   10 ps of slack.
 - Write and address paths lose the clock lead and keep about 1,000 ps of setup at SS.
-- Read paths gain it. The query read data leaves the SRAM about 240 ps after its early edge (218 ps derated by
-  10%), that is about 130 ps after the registers' edge, and has about 1,050 ps to reach the tile input
-  registers.
+- Read paths gain it. The query read data leaves the SRAM about 334 ps after its early edge at SS (218 ps
+  derated by 1.53), that is about 225 ps after the registers' edge, and has about 950 ps to reach the tile
+  input registers.
 
 These figures rest on the SRAMs' typical-only model and are estimates.
 
@@ -433,16 +460,22 @@ are stitched by location after a first placement.
 - The kit's scan flop has only an inverted output (QN), so each flop in a chain inverts the shifted data. The
   shift simulation accounts for it.
 - Scan shifts at 100 MHz in the ``shift`` mode. Every clock gate passes the clock while ``scan_en`` is high.
+- The ``shift`` mode leaves ``scan_en`` free with its port budget of 4 ns, so its tree to every scan flop and
+  clock gate and the change from shift to capture are timed at 100 MHz. The ``func`` mode holds it low. The flow
+  times the functional mode for setup and repairs hold in the shift mode, where both the functional and the shift
+  paths are live, so no timing exception is needed for the enable.
 
 Power
 -----
 
 The static IR drop limit of 2% a rail is shared between the levels, because their drops add:
 
-- 0.5% inside the tile, from its M5 supply pins to its cells
-- 1.5% in the top, from the bumps to the tiles' pins and to the top's own cells
+- 0.3% inside the tile, from its M5 supply pins to its cells
+- 1.7% in the top, from the bumps to the tiles' pins and to the top's own cells
 
-The tile takes the small share because its current travels only from its own straps to the rails. For the top's
+The tile takes the small share because its current travels only from its own straps to the rails. The first
+split was 0.5% and 1.5%. It moved to 0.3% and 1.7% once the routed tile measured 0.12% (run signoff-tile-2),
+and the sum stays 2%. For the top's
 analysis the M9 straps are fed at bump sites on a 50 um pitch for each rail, about 40 sites a rail over the die.
 This is the core's bump assumption, and the integration notes state it. How a bump is modelled (one point, or the
 strap under its pad) changes the top's drop noticeably, so the power grid scripts state the model they use.
@@ -560,10 +593,13 @@ flags, 2,184 in all. Its function takes 15,300 cells, and the clock tree, the fa
 timing repair and hold buffers bring it to 18,000, well below the plan's 28,000. The top's routed count includes
 about 11,000 repeaters on its long buses, 2,700 of them on the fabric's write data to the four query SRAMs. The
 lanes per tile move the size most. 16 are planned, 8 are accepted (one key a pass, at half the rate), and more
-than 16 are not. The locked cell ceilings are twice these estimates, 56,000 for the tile and 40,000 for the top's
-own cells.
+than 16 are not. The locked cell ceilings are twice the estimates, 32,000 for the tile (twice the 16,000 corrected
+to sixteen lanes) and 40,000 for the top's own cells.
 
 The tile's outline follows from its cells. 2,424 um2 of cells after routing at 58% give about 4,200 um2 of
 core, or 93.4 x 46.7 um with its edge clearance as a 2:1 rectangle. The top's own cells take about 4,600 um2, a
 small part of the spine outside the macros, whose height the SRAMs and the buses set rather than the cells.
+The specification's outline goals hold both: the tile at most 4,400 um2 (58% utilization of its routed cells)
+and the top at most 77,500 um2 (four columns with channels of at most 12 um, two tile rows and the spine). The
+tile's 93.4 x 46.7 um is 4,364 um2 and the top's 406.9 x 187.7 um is 76,363 um2.
 

@@ -16,9 +16,9 @@ estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+in_shift_mode {repair_design}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+in_shift_mode {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 

@@ -12,9 +12,9 @@ estimate_parasitics -global_routing
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_design
+in_shift_mode {repair_design}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+in_shift_mode {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -65,14 +65,18 @@ proc read_tree_stage {stage} {
 }
 
 # CONSTRAINTS
-# The flow reads the functional mode with the scan enable left free, so that shift paths get hold repair and the
-# enable gets its buffer tree. Its setup paths are false at the functional period, since sign-off holds the
-# enable constant in each mode.
-proc read_constraints {} {
-  set ::SIGNOFF_MODE func
+# The flow reads the functional mode, which holds the scan enable low. Port buffering, electrical and hold repair
+# and the hold report run in the shift mode, where the enable is free, so that it gets its buffer tree and both
+# the functional and the shift paths get hold repair. Hold checks do not depend on the period.
+proc read_constraints {{mode func}} {
+  set ::SIGNOFF_MODE $mode
   read_sdc constraints/$::level.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   if {[info exists ::upper_layer_rc]} {
     foreach {layer resistance capacitance} $::upper_layer_rc {
@@ -82,6 +86,23 @@ proc read_constraints {} {
   # The platform's clock wire is far more resistive than the layer that the trees are routed on.
   if {[info exists ::clock_layer]} {
     set_wire_rc -clock -layer $::clock_layer
+  }
+}
+
+# A load set after the parasitics were read is timed wrongly until they are read again.
+proc in_shift_mode {script} {
+  read_constraints shift
+  read_stage_parasitics
+  uplevel 1 $script
+  read_constraints func
+  read_stage_parasitics
+}
+
+proc read_stage_parasitics {} {
+  if {[info exists ::stage_parasitics]} {
+    foreach name $::corner_names {
+      read_spef -corner $name $::stage_parasitics
+    }
   }
 }
 
@@ -161,7 +182,6 @@ proc report_stage {stage} {
   puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
   puts $report [format "setup_wns_ps %.1f" [worst_slack -max]]
   puts $report [format "setup_tns_ps %.1f" [total_negative_slack -max]]
-  puts $report [format "hold_wns_ps %.1f" [worst_slack -min]]
   if {[info exists ::loop_registers]} {
     set loop [lmap pin [get_pins -of_objects [get_cells $::loop_registers] -filter "name == D"] {
       get_property $pin slack_max
@@ -172,17 +192,13 @@ proc report_stage {stage} {
     foreach name $::corner_names {
       puts $report [format "setup_wns_ps_%s %.1f" $name [worst_slack -max -corner $name]]
       puts $report [format "setup_tns_ps_%s %.1f" $name [total_negative_slack -max -corner $name]]
-      puts $report [format "hold_wns_ps_%s %.1f" $name [worst_slack -min -corner $name]]
-      puts $report [format "hold_tns_ps_%s %.1f" $name [total_negative_slack -min -corner $name]]
     }
   }
   dict for {module count} [count_by module_of] {
     puts $report "cells_in $module $count"
   }
-  close $report
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $::out/${stage}_setup.rpt
-  report_checks -path_delay min -group_path_count 10 > $::out/${stage}_hold.rpt
   if {[info exists ::loop_registers]} {
     report_checks -path_delay max -to [get_cells $::loop_registers] -group_path_count 5 > $::out/${stage}_loop.rpt
   }
@@ -195,11 +211,22 @@ proc report_stage {stage} {
       report_clock_skew -corner $name >> $clock_report
       report_clock_skew -hold -corner $name >> $clock_report
     }
-    foreach name $::corner_names {
-      report_checks -path_delay min -corner $name -group_path_count 10 > $::out/${stage}_hold_$name.rpt
-    }
     report_clock_sinks $::out/${stage}_sinks.rpt
   }
+
+  # HOLD
+  in_shift_mode {
+    puts $report [format "hold_wns_ps %.1f" [worst_slack -min]]
+    report_checks -path_delay min -group_path_count 10 > $::out/${stage}_hold.rpt
+    if {[info exists ::corner_names]} {
+      foreach name $::corner_names {
+        puts $report [format "hold_wns_ps_%s %.1f" $name [worst_slack -min -corner $name]]
+        puts $report [format "hold_tns_ps_%s %.1f" $name [total_negative_slack -min -corner $name]]
+        report_checks -path_delay min -corner $name -group_path_count 10 > $::out/${stage}_hold_$name.rpt
+      }
+    }
+  }
+  close $report
 }
 
 # SCAN

@@ -19,12 +19,12 @@ puts $chain_file $lengths
 close $chain_file
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs
+in_shift_mode {buffer_ports -inputs -outputs}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+in_shift_mode {repair_design}
 detailed_placement
 
 # TIMING REPAIR

@@ -20,14 +20,10 @@ if {$stage in {floorplan place}} {
   # constraints, and again after them for the loads that the constraints set.
   read_corner_libraries $timing_corners
   read_db $out/$stage.odb
-  foreach name $corner_names {
-    read_spef -corner $name $out/$stage.spef
-  }
+  set ::stage_parasitics $out/$stage.spef
+  read_stage_parasitics
   set ::clock_tree_built 1
   read_constraints
-  set_propagated_clock [all_clocks]
-  foreach name $corner_names {
-    read_spef -corner $name $out/$stage.spef
-  }
+  read_stage_parasitics
 }
 report_stage $stage
