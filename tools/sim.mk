@@ -3,10 +3,10 @@ SIM_BUILD := build/sim
 
 SIM_RTL = rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv)) \
   tb/cells/ICGx1_ASAP7_75t_L.v
-BENCH_FILES := tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_tb.sv
+BENCH_FILES := tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv
 MODEL_FILES := tb/atb_model_pkg.sv tb/atb_model_test.sv
 
-.PHONY: model-test bench-sim
+.PHONY: model-test bench-sim bench-verilator
 
 # Model unit test in both simulators; each must also fail on a corrupted expectation.
 model-test:
@@ -24,6 +24,8 @@ model-test:
 	grep -h "passed,\|FIGURE" $(SIM_BUILD)/model/verilator.log $(SIM_BUILD)/model/sim.log
 
 # Every run of the testbench in the project's four-state simulator, as the sign-off command runs them in Verilator.
+# A failed assertion is printed and sets the exit code, but the run still ends on its own last line, so both
+# are read.
 bench-sim:
 	mkdir -p $(SIM_BUILD)/bench
 	printf '%s\n' $(SIM_RTL) $(BENCH_FILES) +incdir+tb > $(SIM_BUILD)/bench/bench.f
@@ -34,7 +36,30 @@ bench-sim:
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	  timeout 900 $(SIM) sim -f $(SIM_BUILD)/bench/bench.f --top atb_tb --seed 1 $$run +period_ns=1.25 \
 	    > $(SIM_BUILD)/bench/$$name.log 2>&1; \
-	  if [ "$$(tail -1 $(SIM_BUILD)/bench/$$name.log)" = "BENCH PASS" ]; then echo "pass $$name"; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -1 $(SIM_BUILD)/bench/$$name.log)" = "BENCH PASS" ]; then echo "pass $$name"; \
 	  else echo "FAIL $$name"; tail -5 $(SIM_BUILD)/bench/$$name.log; status=1; fi; \
 	done < $(SIM_BUILD)/bench/runs.txt; \
+	exit $$status
+
+# The same runs in Verilator, which the sign-off command uses. Its bench may not bind into the design, so the
+# lane checks run here in its simulator instead.
+bench-verilator:
+	mkdir -p $(SIM_BUILD)/bench_verilator
+	python3 -c 'import json; [print(run) for run in json.load(open("designs/atb_top.json"))["bench"]["plusargs"]]' \
+	  > $(SIM_BUILD)/bench_verilator/runs.txt
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module atb_tb -Itb \
+	  -Mdir $(SIM_BUILD)/bench_verilator/obj $(SIM_RTL) $(BENCH_FILES) > $(SIM_BUILD)/bench_verilator/build.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/bench_verilator/build.log; exit 1; }
+	status=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  timeout 900 $(SIM_BUILD)/bench_verilator/obj/Vatb_tb +verilator+seed+1 $$run +period_ns=1.25 \
+	    > $(SIM_BUILD)/bench_verilator/$$name.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $(SIM_BUILD)/bench_verilator/$$name.log \
+	    && ! grep -q "%Error" $(SIM_BUILD)/bench_verilator/$$name.log; then echo "pass $$name"; \
+	  else echo "FAIL $$name"; grep -m3 "%Error\|BENCH" $(SIM_BUILD)/bench_verilator/$$name.log; status=1; fi; \
+	done < $(SIM_BUILD)/bench_verilator/runs.txt; \
 	exit $$status
