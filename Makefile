@@ -189,7 +189,7 @@ include tools/sim.mk
 include tools/checks.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-TEST_TARGETS := model-test function-tile function-top bench-sim tile-place tile-equiv tile-equiv-fault tile-early \
+TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator tile-place tile-equiv tile-equiv-fault tile-early \
   top-early check-floorplan
 SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan flat-timing check-slvt scan-shift reset-x
 
