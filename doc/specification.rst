@@ -325,9 +325,22 @@ and its query element is element l mod 8 of ``bc_q``. Each lane has a product st
 drain register of the same width as the accumulator. The arithmetic of both stages is in the arithmetic notes
 (Lane product and accumulator).
 
-The loop is an exponent compare, the swap, a five-level arithmetic shifter and a 32-bit add back into A and E.
-It cannot be pipelined. The product stage therefore precomputes what it can (the shifted and sign-extended
-significand and its exponent), and the compare reads registers only.
+The loop is the operand select, a five-level arithmetic shifter and a 32-bit add back into A, and it cannot be
+pipelined. The exponent compare therefore sits ahead of it, in the product stage. That stage holds its own copy
+of the accumulator exponent in the register ``exponent_q``, compares the beat's product exponent with it, and
+registers the shift distance and the choice of the operand to shift beside the signed product. ``exponent_q``
+loads the product exponent on a first beat and whenever the product exponent is the greater, and E, the
+register ``accumulator_exponent_q``, copies ``exponent_q`` on every edge.
+
+Moving the compare ahead of the loop leaves the result bit-exact. E only grows within a pass and a first beat
+loads it, so its value after each beat is the product exponent on a first beat and the larger of E and the
+product exponent otherwise. ``exponent_q`` applies exactly that rule one stage earlier, which makes it hold,
+after each beat, the E that the loop leaves behind that beat. When a beat reaches the loop, E has just copied
+``exponent_q`` as it stood when the beat was compared, so E is exactly the accumulator exponent that the beat
+meets. The registered shift distance and operand choice are therefore those that a compare inside the loop
+would make, and the sum is the same bit for bit. The testbench's lane checks (module ``atb_lane_checks``,
+bound into every lane) assert this at every beat in every lane, and assert that ``exponent_q`` equals E
+whenever the loop holds no beat.
 
 Clock gates and drain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -506,7 +519,7 @@ Every loop path must show at least 40 ps of slack in flat extracted timing of th
 - With the 5% late derate, that is about 1,117 ps of path at SS. The launch and capture clocks share their
   branch, so the clock derates mostly cancel.
 - A scan flop at SS takes about 70 ps from clock to output and about 25 ps of setup, which leaves about 1,020 ps
-  for the compare, shift, add and register input.
+  for the operand select, shift, add and register input.
 
 We aim at 100 ps of slack at tile level, which is (1,213 - 100) / 1.05 = 1,060 ps of path, or about 965 ps of
 logic. The 60 ps between that and the 40 ps
