@@ -512,7 +512,10 @@ Budgets and sizes
 Accumulate loop
 ~~~~~~~~~~~~~~~
 
-Every loop path must show at least 40 ps of slack in flat extracted timing of the whole block at SS.
+Every register that closes on itself in one cycle in a lane must show at least 40 ps of slack at its data input,
+over all paths into it, in flat extracted timing of the whole block at SS. These are the accumulator significand
+A, the running exponent ``exponent_q`` and the special flags, 43 registers in each lane. The budget below is
+drawn for the significand, whose path through the shifter and the adder is the longest.
 
 - 1,250 ps less 37 ps of setup uncertainty leaves 1,213 ps.
 - Less the 40 ps loop margin, the derated path may take 1,173 ps.

@@ -138,3 +138,4 @@ Records of the runs that decided something:
 - `signoff-top-3 <signoff-top-3.rst>`_
 - `route-4 <route-4.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_
+- `loop-1 <loop-1.rst>`_
