@@ -103,6 +103,7 @@ foreach mode $modes {
   read_parasitics
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE $mode
+  set ::SIGNOFF_CORNER $corner
   read_sdc constraints/atb_top.sdc
   set_propagated_clock [all_clocks]
   # The loads that the constraints set reach the timer only once the parasitics are read again.
