@@ -488,16 +488,121 @@ The static IR drop limit of 2% a rail is shared between the levels, because thei
 
 The tile takes the small share because its current travels only from its own straps to the rails. The first
 split was 0.5% and 1.5%. It moved to 0.3% and 1.7% once the routed tile measured 0.12% (run signoff-tile-2),
-and the sum stays 2%. For the top's
-analysis the M9 straps are fed at bump sites on a 50 um pitch for each rail, about 40 sites a rail over the die.
-This is the core's bump assumption, and the integration notes state it. How a bump is modelled (one point, or the
-strap under its pad) changes the top's drop noticeably, so the power grid scripts state the model they use.
+and the sum stays 2%. For the top's analysis the M9 straps are fed at bump sites on a 50 um pitch for each
+rail, 32 VDD and 27 VSS sites over the die, each a 16 um pad modelled as five points on the strap under it
+(``scripts/bump_sources.py``). This is the core's bump assumption, and the integration notes state it.
 
-The loads in the top's analysis:
+The loads in the top's analysis, about 86 mW or 123 mA a rail at TT:
 
-- each query SRAM at 6 mW and each of the other four macros at 2 mW, 32 mW in all
-- each tile instance with the power of its own run, from the activity of the workload run at that instance
-- the top's own cells, from the same workload run
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+   * - four query SRAMs, 6 mW each
+     - 24 mW
+     - 34 mA
+   * - row statistics, cosine and sine, two banks, 2 mW each
+     - 8 mW
+     - 11 mA
+   * - eight tiles, each with the power of its own run
+     - 22.6 mW
+     - 32 mA
+   * - the top's own cells, from the workload run
+     - about 29 mW
+     - about 41 mA
+
+The top's own cells draw most where the SRAM buses are buffered. The rows between the south tile row and the
+query SRAMs (the south strip, 4 um high) take 2.5 mW, 2.0 mW of it in 60 um under query SRAM 1, where the
+repeaters of the query read data and the fabric's write data stand. The west end takes 2.9 mW, the centre
+2.5 mW (run ir-1).
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized for those strips, the densest load of the die, and for the SRAMs, which draw up to 8.6 mA
+each through their M4 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch of one rail
+     - Vias to the layer below
+   * - M1, M2
+     - row rails
+     - 0.018 um
+     - 0.54 um
+     - M1 to M2 along each rail
+   * - M5
+     - vertical, over rows and SRAMs
+     - 0.12 um
+     - 5.4 um
+     - a stack to M2 at each rail
+   * - M6
+     - horizontal, over rows, SRAMs and tiles (the tiles' M5 pins)
+     - 0.288 um
+     - 5.4 um
+     - M5 to M6 at each crossing
+   * - M7
+     - vertical, one track
+     - 0.032 um
+     - 2.688 um (42 tracks)
+     - three cuts at each M6 crossing
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 6.4 um
+     - a column of cuts along the M8 width at each M7 crossing
+   * - M9
+     - vertical, the block's supply pins
+     - 1.6 um
+     - 25 um (a bump on every second strap of a rail)
+     - cuts at 0.114 um
+
+M7 is the narrow step. The chip keeps one M7 track in three, so two free tracks lie between reserved ones. The
+technology LEF allows M7 widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um only, and wants 72 nm of spacing
+beside any wire wider than 33 nm. A 0.16 um strap between two reserved tracks would leave 16 nm to each, so no
+strap wider than one track fits, and M7 takes more one-track straps instead. A one-track strap has about
+12.5 ohm a micron, so the grid keeps its runs short: an M8 strap of the same rail every 6.4 um, so that no M7
+run is longer than 3.2 um, with a column of cuts into the M8 strap rather than one cut.
+
+The rows beside each SRAM need the same care. The SRAM grid clears the core grid around each SRAM, and with the
+1.08 um placement halo as its own halo the core's M5 straps stopped short of the outermost row, whose rails then
+reached no strap over the SRAM's width (33 um for a query SRAM). The SRAM grid's halo is 0.5 um, so every row
+reaches an M5 strap within 5.4 um.
+
+Each step of the path from a bump to the worst row was found by changing one step of the grid at a time on the
+same placement (run ir-1, worst drop of each rail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M7 every 10.752 um with one cut into M8 every 20 um, core grid cleared 1.08 um around the SRAMs
+     - 3.21%
+     - 6.01%
+   * - core grid cleared 0.5 um around the SRAMs
+     - 3.22%
+     - 3.81%
+   * - and M8 every 6.4 um with a column of cuts from M7
+     - 2.02%
+     - 1.62%
+   * - and M7 every 5.376 um
+     - 1.61%
+     - 1.34%
+   * - and M7 every 2.688 um (the grid above)
+     - 1.36%
+     - 1.16%
+
+The rows beside the SRAMs, the narrow M7 straps and their single cuts took the drop, not M9 or the bumps. The
+grid above keeps about 0.3% of the top's 1.7% in hand, and its M7 straps take 2 tracks in 42, 5% of the M7
+tracks.
 
 Vt policy
 ~~~~~~~~~

@@ -110,9 +110,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$channel - 1}]
 
 # POWER GRID
-# Rails on M1 and M2 in the spine rise through M5 to M6 straps, which also cross the tiles and meet their M5
-# pins. M7 carries single-track straps only on the tracks that the chip leaves, and M8 and M9 carry the supply
-# across the die, with the M9 straps as the block's pins.
+# Rails on M1 and M2 rise through M5 to M6 straps, which also cross the tiles and meet their M5 pins. M7 carries
+# single-track straps, since no wider strap fits between two reserved tracks, so they stand every 42 tracks and
+# reach dense M8 straps within 3.2 um. M8 and M9 carry the supply across the die, with the M9 straps as the
+# block's pins. The grid is sized for the rows beside the SRAMs, where the repeaters of the SRAM buses draw
+# about 2 mW in a strip 60 um long (specification, Power).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -124,21 +126,24 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 \
-  -offset [expr {($m7_first / 1000.0) - $edge_margin - 0.016}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_strap_pitch \
+  -offset [expr {($m7_first / 1000.0) - $edge_margin}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+# A one-track M7 strap takes a column of cuts along the full width of each M8 strap, not one cut.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells atb_tile
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+# The SRAM grid clears the core grid only close to each SRAM. At the placement halo the core's M5 straps stopped
+# short of the outermost row beside the SRAM, whose rails then reached no strap over the SRAM's width.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo $sram_grid_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

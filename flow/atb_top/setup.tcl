@@ -11,6 +11,8 @@ set channel 10.0                                ;# between tiles of a row
 set spine_gap 4.0                               ;# between a tile row and the query SRAMs
 set edge_margin 1.08
 set macro_halo 1.08
+set sram_grid_halo 0.5                           ;# core grid cleared around each SRAM
+set m7_strap_pitch 2.688                        ;# 42 tracks, a multiple of the reservation's three
 set signal_layers M2-M7
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
