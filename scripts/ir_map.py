@@ -11,7 +11,7 @@ if len(sys.argv) != 4:
     sys.exit("usage: ir_map.py SIGNOFF_OUT ROUTED_DEF PICTURE_PREFIX")
 result, def_path, prefix = sys.argv[1:]
 VOLTS = 0.7
-PIXEL_UM = 1.0
+PIXEL_UM = 0.5
 
 
 def read_def(path):
@@ -130,16 +130,14 @@ for net in ("VDD", "VSS"):
             offset = ((height - 1 - row) * width + column) * 3
             pixels[offset:offset + 3] = colour(percent / scale)
     for name, master, x, y, dx, dy in macros:
-        for column in range(int(x), int(x + dx) + 1):
-            for row in (int(y), int(y + dy)):
-                if 0 <= row < height and 0 <= column < width:
-                    offset = ((height - 1 - row) * width + column) * 3
-                    pixels[offset:offset + 3] = [0, 0, 0]
-        for row in range(int(y), int(y + dy) + 1):
-            for column in (int(x), int(x + dx)):
-                if 0 <= row < height and 0 <= column < width:
-                    offset = ((height - 1 - row) * width + column) * 3
-                    pixels[offset:offset + 3] = [0, 0, 0]
+        left, right = int(x / PIXEL_UM), int((x + dx) / PIXEL_UM)
+        bottom, top = int(y / PIXEL_UM), int((y + dy) / PIXEL_UM)
+        outline = [(column, row) for column in range(left, right + 1) for row in (bottom, top)]
+        outline += [(column, row) for row in range(bottom, top + 1) for column in (left, right)]
+        for column, row in outline:
+            if 0 <= row < height and 0 <= column < width:
+                offset = ((height - 1 - row) * width + column) * 3
+                pixels[offset:offset + 3] = [0, 0, 0]
     write_png(f"{prefix}_{net}.png", pixels, width, height)
     print(f"\n{net}: worst {worst_point[0]:.2f}% at {worst_point[1]} ({worst_point[2]:.3f}, {worst_point[3]:.3f}); "
           f"map scale 0 to {scale:.2f}%")
