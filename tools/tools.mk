@@ -6,6 +6,7 @@ STA := sta
 OPENROAD := openroad
 SIGNOFF := signoff
 KLAYOUT := klayout
+PYTHON := $(or $(PYTHON_EXE),python3)
 
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +18,8 @@ cell_libs = $(foreach group,INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
 
 SYNTH_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
-SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SYNTH_LEFS := $(TECH_LEF) \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_EFFORT := medium
