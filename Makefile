@@ -153,8 +153,13 @@ $(TOP)/views.stamp: $(TOP)/route.odb always
 	@scripts/stamp.sh $@ $(TOP)/route.odb $(TOP)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/views.tcl \
 	  flow/atb_top/setup.tcl $(TILE_VIEWS)
 
-$(TOP)/atb_top.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib &: $(TOP)/views.stamp
+$(TOP)/atb_top_full.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib &: $(TOP)/views.stamp
 	$(call views,atb_top)
+	mv $(TOP)/atb_top.lef $(TOP)/atb_top_full.lef
+
+# The written abstract obstructs all of M7, and the chip's tracks are cut out of it.
+$(TOP)/atb_top.lef: $(TOP)/atb_top_full.lef $(TOP)/route.odb flow/abstract.py
+	$(PYTHON) flow/abstract.py $(TOP)/atb_top_full.lef $(TOP)/route.def $(TECH_LEF) $@
 
 HANDOFF := build/handoff
 

@@ -73,9 +73,13 @@ the mean clock arrival at the block's port registers.
 Routing and power
 -----------------
 
-- The block routes M1 to M7. One M7 track in three is kept empty over the whole block for the chip's buses.
-  The abstract written by the flow still obstructs all of M7, so the chip cannot yet route on those tracks from
-  the LEF alone. Cutting the free tracks out of that obstruction is open.
+- The block routes M1 to M7. One M7 track in three is kept empty over the whole block for the chip's buses:
+  the first track, 0.016 um from the west edge, and every third after it, 0.192 um apart. The LEF abstract
+  leaves a gap of 0.096 um in its M7 obstruction along each of them, a wire's width and the minimum spacing on
+  each side, so the chip routes across the block on them. The block's origin must stand on the chip's M7 pitch
+  of 0.064 um for these tracks to be the chip's own.
+- The M7 obstruction carries a design rule width of 0.032 um. Only minimum-width wires of the block stand at
+  the gaps' edges, and the chip's router keeps the minimum spacing from them.
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
   each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that

@@ -415,7 +415,8 @@ Layers
 - The top routes M1 to M7, and the tiles M1 to M5.
 - One M7 track in three is left empty over the whole die for the chip's own buses. Routing blockages keep them
   free, and global routing sees M7 with a third less capacity. Supply shapes keep off them too. The blockages are
-  added after the power grid, because the grid generator dropped the VSS straps beside them.
+  added after the power grid, because the grid generator dropped the VSS straps beside them. The top's LEF
+  abstract opens its M7 obstruction along each reserved track.
 - M8 and M9 carry the supply only. The top's supply pins are its M9 straps, and the grid reaches the tiles' M5
   straps and the top's cell rails through M6 and M7.
 
