@@ -75,6 +75,19 @@ define check_floorplan
 	LEVEL=$(1) DEF=$(2) IMAGE_LEFS="$(3)" $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 endef
 
+# check_reservation DEF, GDS, LEF of the routed top: the database in OpenROAD writes the reserved tracks, which
+# the GDS and the abstract are then checked against in Python
+define check_reservation
+	@mkdir -p build/checks
+	@rm -f build/checks/reservation_tracks.txt
+	@status=0; \
+	LEVEL=atb_top DEF=$(1) TRACKS=build/checks/reservation_tracks.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/check_reservation.tcl > build/checks/reservation_def.log 2>&1 || status=1; \
+	grep -E '^(FAIL|ok|read|check_reservation)|^\[ERROR|^Error' build/checks/reservation_def.log; \
+	$(PYTHON) scripts/check_reservation.py build/checks/reservation_tracks.txt $(2) $(3) atb_top || status=1; \
+	exit $$status
+endef
+
 # early_signoff LEVEL, configuration, placed DEF
 define early_signoff
 	$(SIGNOFF) run $(2) -j $(THREADS) --early $(3) --out build/signoff_early_$(1)
