@@ -11,7 +11,7 @@ TILE_VIEWS := $(TILE)/atb_tile.lef $(TILE_LIBS) $(TILE)/pin_order.txt
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-	check-floorplan tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
+	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
 	top-cts top-grt top-route top-gds top top-views handoff test signoff function-tile function-top signoff-tile signoff-top
 
 all: tile top
@@ -179,6 +179,13 @@ check-floorplan: $(TILE)/route.odb $(TOP)/place.odb
 	$(call check_floorplan,atb_tile,$(TILE)/route.def,)
 	$(call check_floorplan,atb_top,$(TOP)/place.def,$(TOP_MACRO_LEFS))
 
+RESERVATION_DEF := $(TOP)/route.def
+RESERVATION_GDS := $(TOP)/atb_top.gds
+RESERVATION_LEF := $(TOP)/atb_top.lef
+
+check-reservation: $(TOP)/atb_top.gds $(TOP)/atb_top.lef
+	$(call check_reservation,$(RESERVATION_DEF),$(RESERVATION_GDS),$(RESERVATION_LEF))
+
 tile-early: $(TILE)/place.odb
 	$(call early_signoff,atb_tile,signoff/atb_tile.toml,$(TILE)/place.def)
 
@@ -196,7 +203,7 @@ include tools/checks.mk
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator tile-place tile-equiv tile-equiv-fault tile-early \
   top-early check-floorplan
-SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan flat-timing check-slvt scan-shift reset-x
+SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan check-reservation flat-timing check-slvt scan-shift reset-x
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
