@@ -86,5 +86,8 @@ for cell in layout.top_cells():
 if errors:
     sys.exit(1)
 
-layout.write(os.path.abspath(out_file))
+# The library's dates are left out, so that the same layout streams to the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.path.abspath(out_file), options)
 print(f"wrote {out_file}: {layout.cells()} cells")
