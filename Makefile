@@ -161,19 +161,45 @@ $(TOP)/atb_top_full.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_t
 $(TOP)/atb_top.lef: $(TOP)/atb_top_full.lef $(TOP)/route.odb flow/abstract.py
 	$(PYTHON) flow/abstract.py $(TOP)/atb_top_full.lef $(TOP)/route.def $(TECH_LEF) $@
 
+# HAND-OFF
 HANDOFF := build/handoff
 
-handoff: tile top-views
-	mkdir -p $(HANDOFF)/atb_tile $(HANDOFF)/atb_top
-	cp $(TILE)/atb_tile.gds $(TILE)/atb_tile.lef $(TILE_LIBS) $(TILE)/pin_order.txt $(HANDOFF)/atb_tile
-	cp $(TILE)/route.v $(HANDOFF)/atb_tile/atb_tile.v
-	cp $(TILE)/route.spef $(HANDOFF)/atb_tile/atb_tile.spef
-	cp constraints/atb_tile.sdc $(HANDOFF)/atb_tile
-	cp $(TOP)/atb_top.gds $(TOP)/atb_top.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib \
-	  $(HANDOFF)/atb_top
-	cp $(TOP)/route.v $(HANDOFF)/atb_top/atb_top.v
-	cp $(TOP)/route.spef $(HANDOFF)/atb_top/atb_top.spef
-	cp constraints/atb_top.sdc $(HANDOFF)/atb_top
+# handoff_level LEVEL: the views of one level, with an SDC for each mode
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/$(1).gds build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib \
+	  $(HANDOFF)/$(1)
+	cp build/$(1)/route.v $(HANDOFF)/$(1)/$(1).v
+	cp build/$(1)/route.spef $(HANDOFF)/$(1)/$(1).spef
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc func $(HANDOFF)/$(1)/$(1)_func.sdc
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc shift $(HANDOFF)/$(1)/$(1)_shift.sdc
+endef
+
+# scan_chain_list LEVEL: the chains traced in the routed layout, added to the list
+define scan_chain_list
+	LEVEL=$(1) DEF=build/$(1)/route.def OUT=$(HANDOFF)/scan_chains.txt TILE_CHAINS=$(HANDOFF)/scan_chains.txt \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/scan_chains.tcl > build/checks/handoff_scan_$(1).log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_$(1).log; exit 1; }
+endef
+
+# The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
+# than both.
+handoff: tile top top-views check-slvt
+	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
+	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	$(call handoff_level,atb_tile)
+	$(call handoff_level,atb_top)
+	cp $(TILE)/pin_order.txt $(HANDOFF)/atb_tile_pin_order.txt
+	cp build/checks/loop_report.rpt build/checks/slvt.rpt $(HANDOFF)
+	$(call scan_chain_list,atb_tile)
+	$(call scan_chain_list,atb_top)
+	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
+	  $(HANDOFF)/gds_contents.rpt
+	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
+	  echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d' ' -f1)"; \
+	done > manifest.txt
 
 check-floorplan: $(TILE)/route.odb $(TOP)/place.odb
 	$(call check_floorplan,atb_tile,$(TILE)/route.def,)
@@ -203,7 +229,9 @@ include tools/checks.mk
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator tile-place tile-equiv tile-equiv-fault tile-early \
   top-early check-floorplan
-SIGNOFF_TARGETS := signoff-tile signoff-top check-floorplan check-reservation flat-timing check-slvt scan-shift reset-x
+# The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
+SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan check-reservation \
+  scan-shift reset-x
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)

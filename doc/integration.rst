@@ -9,7 +9,8 @@ behind these notes in the specification.
 Deliverables
 ------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout, and ``make handoff`` collects them in ``build/handoff``
+with a manifest of sizes and checksums.
 
 .. list-table::
    :header-rows: 1
@@ -18,10 +19,10 @@ The Makefile builds every view from a clean checkout.
      - ``atb_top``
      - ``atb_tile``
    * - GDS
-     - merged, tiles and SRAMs included
+     - merged, with the tiles' layout and the SRAMs' pins
      - own
    * - LEF
-     - abstract with pins and obstructions
+     - abstract with pins and obstructions, M7 open on the reserved tracks
      - own (read by the top)
    * - Liberty
      - SS, TT and FF
@@ -33,11 +34,16 @@ The Makefile builds every view from a clean checkout.
      - one (ASAP7 has one set of extraction rules)
      - one
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - one file each for ``func`` and ``shift``
+     - one file each for ``func`` and ``shift``
    * - other
-     - loop report, flat timing of every accumulate-loop path at SS
+     - loop report, flat timing of every accumulate-loop path at SS; SLVT share of each level; scan chains
+       with their lengths and ports
      - tile pin order, by position along the north edge
+
+The kit has no layout for the SRAMs, so the top's GDS holds only their pins, and the chip merges the memory
+layouts in their place. The SDC files source the sign-off command's helper, which sets the port budgets'
+reference at the mean clock arrival of the port registers.
 
 Outline and pins
 ----------------

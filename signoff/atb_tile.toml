@@ -38,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Committed copies of the hand-off set, which make handoff collects
+[[rebuilt]]
+committed = "handoff/atb_tile_pin_order.txt"
+built = "build/handoff/atb_tile_pin_order.txt"

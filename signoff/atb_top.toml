@@ -38,6 +38,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Committed copies of the hand-off set, which make handoff collects
+[[rebuilt]]
+committed = "handoff/atb_top.lef"
+built = "build/handoff/atb_top/atb_top.lef"
+
+[[rebuilt]]
+committed = "handoff/loop_report.rpt"
+built = "build/handoff/loop_report.rpt"
+
+[[rebuilt]]
+committed = "handoff/atb_tile_pin_order.txt"
+built = "build/handoff/atb_tile_pin_order.txt"
+
 
 # Feed points of the IR analysis: the core's bumps, one 16 um pad every 50 um for each rail on the M9 straps,
 # written by scripts/bump_sources.py from the routed top's DEF.
