@@ -6,7 +6,7 @@ SIM_RTL = rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 BENCH_FILES := tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv
 MODEL_FILES := tb/atb_model_pkg.sv tb/atb_model_test.sv
 
-.PHONY: model-test bench-sim bench-verilator
+.PHONY: model-test bench-sim bench-verilator refusal-test
 
 # Model unit test in both simulators; each must also fail on a corrupted expectation.
 model-test:
@@ -63,3 +63,10 @@ bench-verilator:
 	  else echo "FAIL $$name"; grep -m3 "%Error\|BENCH" $(SIM_BUILD)/bench_verilator/$$name.log; status=1; fi; \
 	done < $(SIM_BUILD)/bench_verilator/runs.txt; \
 	exit $$status
+
+# First beats refused exactly while their bank is held, with the stream control and status units alone.
+refusal-test:
+	mkdir -p $(SIM_BUILD)/refusal
+	$(SIM) sim rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv --top refusal_tb --seed 1 \
+	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -m5 -E 'ERROR|REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
+	grep '^REFUSAL PASS' $(SIM_BUILD)/refusal/sim.log
