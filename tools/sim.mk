@@ -68,5 +68,5 @@ bench-verilator:
 refusal-test:
 	mkdir -p $(SIM_BUILD)/refusal
 	$(SIM) sim rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv --top refusal_tb --seed 1 \
-	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -m5 -E 'ERROR|REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
+	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -E '^at |REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
 	grep '^REFUSAL PASS' $(SIM_BUILD)/refusal/sim.log
