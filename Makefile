@@ -209,7 +209,8 @@ RESERVATION_DEF := $(TOP)/route.def
 RESERVATION_GDS := $(TOP)/atb_top.gds
 RESERVATION_LEF := $(TOP)/atb_top.lef
 
-check-reservation: $(TOP)/atb_top.gds $(TOP)/atb_top.lef
+# Like the checks of tools/checks.mk, it reads the routed top as it stands and builds nothing.
+check-reservation:
 	$(call check_reservation,$(RESERVATION_DEF),$(RESERVATION_GDS),$(RESERVATION_LEF))
 
 tile-early: $(TILE)/place.odb
@@ -227,8 +228,8 @@ include tools/sim.mk
 include tools/checks.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator tile-place tile-equiv tile-equiv-fault tile-early \
-  top-early check-floorplan
+TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test tile-place tile-equiv \
+  tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan check-reservation \
   scan-shift reset-x

@@ -43,3 +43,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[rebuilt]]
 committed = "handoff/atb_tile_pin_order.txt"
 built = "build/handoff/atb_tile_pin_order.txt"
+
+# Faults of this design
+[[fault]]
+name = "lane_wrong_operand"
+patch = "signoff/faults/lane_wrong_operand.patch"
+fails = "bench"
+
+[[fault]]
+name = "drain_one_beat_early"
+patch = "signoff/faults/drain_one_beat_early.patch"
+fails = "bench"

@@ -51,6 +51,20 @@ built = "build/handoff/loop_report.rpt"
 committed = "handoff/atb_tile_pin_order.txt"
 built = "build/handoff/atb_tile_pin_order.txt"
 
+# Faults of this design. The bench lets a first beat wait up to two cycles past a bank's clear, so a bank
+# refused one beat late is caught by the unit test of the refusal alone.
+[[fault]]
+name = "bank_refused_late"
+patch = "signoff/faults/bank_refused_late.patch"
+command = "make refusal-test"
+says = "REFUSAL FAIL"
+
+[[fault]]
+name = "reserved_track_used"
+build = "python3 signoff/faults/reserved_track.py build/atb_top/route.def"
+command = "make check-reservation"
+says = "M7 shapes in the DEF come within spacing of a reserved track"
+needs = ["build/atb_top/route.def", "build/atb_top/atb_top.gds", "build/atb_top/atb_top.lef"]
 
 # Feed points of the IR analysis: the core's bumps, one 16 um pad every 50 um for each rail on the M9 straps,
 # written by scripts/bump_sources.py from the routed top's DEF.
