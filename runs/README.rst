@@ -125,6 +125,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not read
      - 0 (router)
      - 41,815 cells; VDD 3.28%, VSS 3.92%
+   * - straps-1
+     - top
+     - detailed route, GDS, views
+     - +5.4
+     - 0
+     - +5.4
+     - 15 (M7)
+     - 0
+     - 36,603 cells
 
 Records of the runs that decided something:
 
@@ -137,5 +146,6 @@ Records of the runs that decided something:
 - `route-3 <route-3.rst>`_
 - `signoff-top-3 <signoff-top-3.rst>`_
 - `route-4 <route-4.rst>`_
+- `straps-1 <straps-1.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_
 - `loop-1 <loop-1.rst>`_
