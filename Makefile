@@ -226,6 +226,7 @@ always:
 include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/dropin.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test tile-place tile-equiv \

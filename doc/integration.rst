@@ -86,6 +86,10 @@ Routing and power
   of 0.064 um for these tracks to be the chip's own.
 - The M7 obstruction carries a design rule width of 0.032 um. Only minimum-width wires of the block stand at
   the gaps' edges, and the chip's router keeps the minimum spacing from them.
+- In a drop-in of the abstract in a die with 40 um margins, one chip net on each of the 2,120 reserved tracks
+  routed straight across the block with no router violation and no overflow (run dropin-1). The global router
+  kept them on their tracks only with the nets held to M7, a strip of M7 closed beside the block's west and east
+  edges one reserved pitch away, and no rounds of overflow removal.
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
   each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that

@@ -134,6 +134,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 15 (M7)
      - 0
      - 36,603 cells
+   * - dropin-1
+     - top's abstract in a chip die
+     - detailed route of chip nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 2,120 feedthroughs, 16 buffers
 
 Records of the runs that decided something:
 
@@ -147,5 +156,6 @@ Records of the runs that decided something:
 - `signoff-top-3 <signoff-top-3.rst>`_
 - `route-4 <route-4.rst>`_
 - `straps-1 <straps-1.rst>`_
+- `dropin-1 <dropin-1.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_
 - `loop-1 <loop-1.rst>`_
