@@ -12,7 +12,7 @@ SRAM_MODELS := $(sort $(wildcard models/*.sv))
 RESET_X_RTL := rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(SRAM_MODELS) \
   tb/cells/ICGx1_ASAP7_75t_L.v
 
-.PHONY: checks flat-timing check-slvt scan-shift scan-shift-verilator reset-x
+.PHONY: checks flat-timing check-slvt scan-shift scan-shift-verilator reset-x top-repeaters
 
 # The checks read the routed stages as they stand and never build them, so that a layout in progress is not
 # rerun from here.
@@ -103,3 +103,12 @@ reset-x: $(CELL_MODELS) $(CHECKS)/sim/atb_tile.v $(CHECKS)/sim/atb_top.v
 	  --timescale 1ns/1ps --top reset_x_tb --seed 1 > $(CHECKS)/reset_x_netlist.log 2>&1 || status=1; \
 	echo "Routed netlist:"; grep -E '^RESET X|^cycle|^status|rror' $(CHECKS)/reset_x_netlist.log; \
 	exit $$status
+
+# REPEATERS
+# A report, not a check: the top's buffers and inverters of one saved stage by net group, place and cause.
+REPEATER_STAGE ?= grt
+top-repeaters:
+	@STAGE=$(REPEATER_STAGE) $(PNR) -threads $(THREADS) -no_splash -exit scripts/repeater_report.tcl \
+	  > build/atb_top/$(REPEATER_STAGE)_repeaters.log 2>&1 \
+	  || { tail -5 build/atb_top/$(REPEATER_STAGE)_repeaters.log; exit 1; }
+	@grep '^REPEATERS' build/atb_top/$(REPEATER_STAGE)_repeaters.log
