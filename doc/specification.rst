@@ -407,7 +407,10 @@ Pins of the top:
      - 670
 
 The south pins cross the south tile row on M7 to port buffers in the spine. Along 408 um there are about 4,250
-M7 tracks outside the reserved ones, so the 670 pins and their wires take a small share of them.
+M7 tracks outside the reserved ones, so the 670 pins and their wires take a small share of them. The pins stand
+on every second of these tracks, and on none within 2 um of a query SRAM's width, so that each wire enters the
+spine beside an SRAM and not in the 4 um strip under it, where its buffers would crowd the supply rails. The row
+runs from about 101 to 305 um (run repeaters-1).
 
 Layers
 ~~~~~~

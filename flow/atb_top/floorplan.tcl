@@ -185,13 +185,37 @@ for {set index 0} {$index < [llength $m7_x]} {incr index} {
   if {$index % 3 == 0 || $x in $m7_straps} continue
   lappend free_tracks $x
 }
+
+# SOUTH PINS BETWEEN THE QUERY SRAMS
+# A south pin's wire crosses the tile row on M7 and meets its first buffer where it enters the spine. Under a
+# query SRAM that is the 4 um strip beside it, where the buffers crowd the rails, so no pin takes a track within
+# 2 um of a query SRAM's width. Every second free track is used, which keeps the row of pins about as wide as
+# before.
+set landing_margin 2000
+set query_spans [lmap sram $queries {
+  set box [[$block findInst $sram] getBBox]
+  list [expr {[$box xMin] - $landing_margin}] [expr {[$box xMax] + $landing_margin}]
+}]
+set landing_tracks {}
+foreach x $free_tracks {
+  set clear 1
+  foreach span $query_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend landing_tracks $x
+  }
+}
+set pin_step 2
 set clock_index [lsearch -exact $south_pins clk]
-set centre_track [lsearch -sorted -integer -bisect $free_tracks [expr {round($width * 500)}]]
-set first_track [expr {$centre_track - 3 * $clock_index}]
+set centre_track [lsearch -sorted -integer -bisect $landing_tracks [expr {round($width * 500)}]]
+set track [expr {$centre_track - $pin_step * $clock_index}]
 foreach pin $south_pins {
-  set x [expr {[lindex $free_tracks $first_track] / 1000.0}]
+  set x [expr {[lindex $landing_tracks $track] / 1000.0}]
   place_pin -pin_name $pin -layer M7 -location [list $x 0] -force_to_die_boundary
-  incr first_track 3
+  incr track $pin_step
 }
 
 # M7 RESERVATION BLOCKAGES
