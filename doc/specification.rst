@@ -464,7 +464,9 @@ Scan
 ----
 
 Every flop is a scan flop with a synchronous reset, since the kit's scan flops have no asynchronous one. Chains
-are stitched by location after a first placement.
+are stitched by location after a first placement. The tile walks its flops row by row in bands across its
+height. The top walks them in 5 um columns, up one and down the next, because a row of its 400 um spine would
+join flops hundreds of microns apart and each such link needs buffers (run repeaters-1).
 
 - Each level has ceil(flops / 280) chains, and no chain may exceed 300 flops. The margin of 20 flops a chain
   absorbs flops added after the count is set.

@@ -256,6 +256,27 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
+# A level that sets scan_column_width is walked in columns of that width instead, up one column and down the
+# next. Across the top's long spine a band's rows each run the whole width and join flops hundreds of microns
+# apart.
+proc column_walk {flops width} {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
+  }
+  set ordered {}
+  set north 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set line [lsort -integer -index 2 [dict get $columns $column]]
+    if {!$north} {
+      set line [lreverse $line]
+    }
+    set north [expr {!$north}]
+    lappend ordered {*}$line
+  }
+  return $ordered
+}
+
 # Chains are stitched by a serpentine walk over the placed flops, in bands across the block, and each chain runs
 # from a scan_in bit that nothing reads yet to the scan_out bit of the same index. Bits that lower levels use
 # are left as they are.
@@ -282,28 +303,32 @@ proc stitch_scan_chains {chains} {
     lappend flops [list $inst $x $y]
   }
   set count [llength $flops]
-  set band_height [expr {double([[$block getCoreArea] dy]) / $chains}]
-  set core_y [[$block getCoreArea] yMin]
-  set bands [lrepeat $chains {}]
-  foreach flop [lsort -integer -index 2 $flops] {
-    set band [expr {min($chains - 1, int(([lindex $flop 2] - $core_y) / $band_height))}]
-    lset bands $band [concat [lindex $bands $band] [list $flop]]
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set ordered {}
-  foreach band $bands {
-    set rows {}
-    foreach flop $band {
-      dict lappend rows [expr {[lindex $flop 2] / $row_height}] $flop
+  if {[info exists ::scan_column_width]} {
+    set ordered [column_walk $flops [expr {round($::scan_column_width * [$block getDbUnitsPerMicron])}]]
+  } else {
+    set band_height [expr {double([[$block getCoreArea] dy]) / $chains}]
+    set core_y [[$block getCoreArea] yMin]
+    set bands [lrepeat $chains {}]
+    foreach flop [lsort -integer -index 2 $flops] {
+      set band [expr {min($chains - 1, int(([lindex $flop 2] - $core_y) / $band_height))}]
+      lset bands $band [concat [lindex $bands $band] [list $flop]]
     }
-    set east 1
-    foreach row [lsort -integer [dict keys $rows]] {
-      set line [lsort -integer -index 1 [dict get $rows $row]]
-      if {!$east} {
-        set line [lreverse $line]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set ordered {}
+    foreach band $bands {
+      set rows {}
+      foreach flop $band {
+        dict lappend rows [expr {[lindex $flop 2] / $row_height}] $flop
       }
-      set east [expr {!$east}]
-      lappend ordered {*}$line
+      set east 1
+      foreach row [lsort -integer [dict keys $rows]] {
+        set line [lsort -integer -index 1 [dict get $rows $row]]
+        if {!$east} {
+          set line [lreverse $line]
+        }
+        set east [expr {!$east}]
+        lappend ordered {*}$line
+      }
     }
   }
   set length [expr {int(ceil(double($count) / $chains))}]

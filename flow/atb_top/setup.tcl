@@ -19,6 +19,7 @@ set tap_distance 25
 
 # SCAN
 set flops_per_chain 280
+set scan_column_width 5.0                       ;# um, chains walk the spine in columns
 
 # PLACEMENT
 set place_density 0.60
