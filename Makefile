@@ -244,11 +244,14 @@ function-tile:
 function-top:
 	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top
 
+# SIGNOFF_FLAGS="--release --record" makes the run a release and renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile
-	$(SIGNOFF) run signoff/atb_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/atb_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top
-	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)
