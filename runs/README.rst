@@ -143,6 +143,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 0
      - 2,120 feedthroughs, 16 buffers
+   * - repeaters-1
+     - top
+     - detailed route, power and ir only
+     - +28.4 (flow; +12.7 at global route)
+     - 0
+     - +7.2
+     - 10 (M7)
+     - 0 (router)
+     - 33,828 cells, 20,041 buffers and inverters; VDD 3.16%, VSS 5.03%
 
 Records of the runs that decided something:
 
@@ -157,5 +166,6 @@ Records of the runs that decided something:
 - `route-4 <route-4.rst>`_
 - `straps-1 <straps-1.rst>`_
 - `dropin-1 <dropin-1.rst>`_
+- `repeaters-1 <repeaters-1.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_
 - `loop-1 <loop-1.rst>`_
