@@ -189,8 +189,7 @@ for {set index 0} {$index < [llength $m7_x]} {incr index} {
 # SOUTH PINS BETWEEN THE QUERY SRAMS
 # A south pin's wire crosses the tile row on M7 and meets its first buffer where it enters the spine. Under a
 # query SRAM that is the 4 um strip beside it, where the buffers crowd the rails, so no pin takes a track within
-# 2 um of a query SRAM's width. Every second free track is used, which keeps the row of pins about as wide as
-# before.
+# 2 um of a query SRAM's width. Every second free track is used, which keeps the row of pins about 200 um long.
 set landing_margin 2000
 set query_spans [lmap sram $queries {
   set box [[$block findInst $sram] getBBox]
