@@ -122,13 +122,14 @@ foreach iterm $sram_clocks {
     lassign [$tap getLocation] x y
     if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_tap_reach * $micron} continue
     set lead [expr {$mean(ff) - [clock_arrival [get_pins [$tap getName]/Y] ff]}]
-    if {$lead >= $sram_lead} {
+    if {$lead >= $sram_lead_floor} {
       lappend candidates [list $lead $tap]
     }
   }
   add_clock_buffer $buffer_name $sram_buffer $pin_x $pin_y "" [list $iterm]
   set buffer [$block findInst $buffer_name]
   set placed 0
+  set best {}
   foreach candidate [lsort -real -index 0 $candidates] {
     set tap [lindex $candidate 1]
     set tap_net [[$tap findITerm Y] getNet]
@@ -139,16 +140,30 @@ foreach iterm $sram_clocks {
     estimate_parasitics -placement
     set pin [get_pins $name/clk]
     set lead_ff [expr {$mean(ff) - [clock_arrival $pin ff]}]
+    if {$best eq "" || $lead_ff > [lindex $best 0]} {
+      set best [list $lead_ff $tap_net]
+    }
     if {$lead_ff >= $sram_lead} {
-      set lead_ss [expr {$mean(ss) - [clock_arrival $pin ss]}]
-      puts [format "SRAM clock %s on %s: lead %.1f ps at FF, %.1f at SS" $name [$tap_net getName] $lead_ff $lead_ss]
       set placed 1
       break
     }
   }
-  if {!$placed} {
-    error "no tree net within $sram_tap_reach um of $name leads the registers by $sram_lead ps at FF"
+  # Where no net within reach gives the full lead, the SRAM takes the net that leads most, if that still meets
+  # the specification's floor.
+  if {!$placed && $best ne "" && [lindex $best 0] >= $sram_lead_floor} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $best 1]
+    estimate_parasitics -placement
+    set placed 1
   }
+  if {!$placed} {
+    error "no tree net within $sram_tap_reach um of $name leads the registers by $sram_lead_floor ps at FF"
+  }
+  set pin [get_pins $name/clk]
+  set lead_ff [expr {$mean(ff) - [clock_arrival $pin ff]}]
+  set lead_ss [expr {$mean(ss) - [clock_arrival $pin ss]}]
+  puts [format "SRAM clock %s on %s: lead %.1f ps at FF, %.1f at SS" $name [[[$buffer findITerm A] getNet] getName] \
+    $lead_ff $lead_ss]
 }
 global_connect
 detailed_placement

@@ -39,7 +39,8 @@ set clock_root BUFx12f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_skew 30
 set sram_buffer BUFx8_ASAP7_75t_L
-set sram_lead 70                                ;# ps at FF at the tree, for at least 60 once routed
+set sram_lead 72                                ;# ps at FF at the tree, aimed at
+set sram_lead_floor 66                          ;# and taken at least, for 60 once routed
 set sram_tap_reach 100                          ;# um from the SRAM clock pin
 set hold_margin 5
 
