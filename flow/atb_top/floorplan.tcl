@@ -94,7 +94,7 @@ place_macro -macro_name $table -location [list [snap $centre_west $grid] [snap_n
 
 # M7 RESERVATION
 # Every third M7 track over the whole die is left to the chip. Each one is blocked for the router, and global
-# routing sees a third less capacity.
+# routing counts the blockages, a third of the capacity.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
@@ -102,7 +102,6 @@ set m7_half [expr {[$m7 getWidth] / 2}]
 set die [$block getDieArea]
 set reserved 0
 set m7_x [$m7_grid getGridX]
-set_global_routing_layer_adjustment M7 0.34
 
 # TAPS
 # Row pieces in the channels are dropped, so that no tap or end cap stands there.

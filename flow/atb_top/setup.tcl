@@ -45,5 +45,6 @@ set sram_tap_reach 100                          ;# um from the SRAM clock pin
 set hold_margin 5
 
 # ROUTING
-set route_adjustments {M7 0.34}
+# Global routing already takes the reserved M7 tracks off through their blockages, so M7 gets no adjustment.
+set route_adjustments {}
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
