@@ -171,8 +171,9 @@ define handoff_level
 	  $(HANDOFF)/$(1)
 	cp build/$(1)/route.v $(HANDOFF)/$(1)/$(1).v
 	cp build/$(1)/route.spef $(HANDOFF)/$(1)/$(1).spef
-	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc func $(HANDOFF)/$(1)/$(1)_func.sdc
-	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc shift $(HANDOFF)/$(1)/$(1)_shift.sdc
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc func build/$(1)/port_reference.txt $(HANDOFF)/$(1)/$(1)_func.sdc
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc shift build/$(1)/port_reference.txt \
+	  $(HANDOFF)/$(1)/$(1)_shift.sdc
 endef
 
 # scan_chain_list LEVEL: the chains traced in the routed layout, added to the list

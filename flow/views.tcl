@@ -23,6 +23,14 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $out/route.spef
 
+# The hand-off constraints carry the port budgets' reference as it stands on this layout, so that they read
+# without the helper that finds it.
+if {$corner eq "SS"} {
+  set reference [open $out/port_reference.txt w]
+  puts $reference $::outside
+  close $reference
+}
+
 set view [string tolower $corner]
 write_timing_model -library_name ${level}_$view $out/${level}_$view.lib
 if {$corner eq "SS"} {
