@@ -27,7 +27,11 @@ read_spef $out/route.spef
 # without the helper that finds it.
 if {$corner eq "SS"} {
   set reference [open $out/port_reference.txt w]
-  puts $reference $::outside
+  set options [dict create {*}$::outside]
+  if {[dict exists $options -reference_pin]} {
+    dict set options -reference_pin [get_full_name [dict get $options -reference_pin]]
+  }
+  puts $reference $options
   close $reference
 }
 
