@@ -4,9 +4,6 @@ import sys
 import pya
 
 
-PIN_PROPERTY = "pin"
-
-
 def paths(text):
     return [os.path.abspath(name) for name in text.split()]
 
@@ -25,7 +22,7 @@ def lefdef_options(lef_files, resolution):
     return options
 
 
-def copy_pins(layout, cell, supplies=()):
+def copy_pins(layout, cell):
     layers = {(layout.get_info(index).layer, layout.get_info(index).datatype): index for index in layout.layer_indexes()}
     for index in list(layout.layer_indexes()):
         info = layout.get_info(index)
@@ -34,33 +31,13 @@ def copy_pins(layout, cell, supplies=()):
             if drawn is None:
                 drawn = layout.layer(info.layer, 0)
             for shape in cell.shapes(index).each(pya.Shapes.SBoxes | pya.Shapes.SPolygons | pya.Shapes.SPaths):
-                if shape.property(PIN_PROPERTY) not in supplies:
-                    cell.shapes(drawn).insert(shape)
-
-
-def supply_pins(lef_file):
-    names = set()
-    pin = None
-    with open(lef_file) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["PIN"]:
-                pin = words[1]
-            elif words[:1] == ["USE"] and pin and words[1].rstrip(";") in ("POWER", "GROUND"):
-                names.add(pin)
-    return names
-
-
-def clear_properties(cell):
-    for index in cell.layout().layer_indexes():
-        for shape in cell.shapes(index).each():
-            shape.prop_id = 0
+                cell.shapes(drawn).insert(shape)
 
 
 # CELL LAYOUTS
 # The DEF reader takes each cell from the first of these layouts that holds it, so that a block's cells, which
-# are the kit's too, come in once. Macros without a layout of their own come in as the pins of their LEF, and
-# their signal pins are copied to the drawn metal that the wires of this level end on.
+# are the kit's too, come in once. Macros without a layout of their own come in as the pins of their LEF, which
+# are copied to the drawn metal that the wires of this level end on.
 lef_files = paths(lefs)
 cell_layouts = []
 laid_out = set()
@@ -73,16 +50,9 @@ abstract = set()
 for name in paths(abstract_lefs):
     cell_layout = pya.Layout()
     options = lefdef_options(lef_files[:1], 1)
-    config = options.lefdef_config
-    config.produce_pin_props = True
-    config.pin_property_name = PIN_PROPERTY
-    options.lefdef_config = config
     cell_layout.read(name, options)
-    # The SRAMs' supply stripes stay pin shapes only. Each begins 24 nm beside a signal pin in the kit's LEF,
-    # where the deck wants 40 nm, so drawn they would break M4.S.2 inside the macro at every such pin.
     for cell in cell_layout.top_cells():
-        copy_pins(cell_layout, cell, supply_pins(name))
-        clear_properties(cell)
+        copy_pins(cell_layout, cell)
         abstract.add(cell.name)
     cell_layouts.append(cell_layout)
 
