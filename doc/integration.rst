@@ -42,13 +42,18 @@ with a manifest of sizes and checksums.
      - tile pin order, by position along the north edge
 
 The kit has no layout for the SRAMs, so the top's GDS holds only their pins, and the chip merges the memory
-layouts in their place. The SDC files source the sign-off command's helper, which sets the port budgets'
-reference at the mean clock arrival of the port registers.
+layouts in their place. The SRAMs' supply stripes stay pin shapes there, because the kit's LEF starts each one
+24 nm beside a signal pin, closer than the M4 spacing rule. The SDC files carry the port budgets' reference pin
+of the routed layout, a port register near the mean clock arrival, and read in any timer. They derate the SRAMs'
+hold check at SS only where ``SIGNOFF_CORNER`` is set to ``SS``.
+
+Every timing figure that passes through an SRAM rests on its typical-only view, scaled by the kit's own corner
+spread (specification, Memories), and is an estimate.
 
 Outline and pins
 ----------------
 
-The die is 408.24 x 187.65 um (run route-2), and each tile 93.42 x 46.71 um. Nothing connects on the north or
+The die is 406.944 x 187.65 um and each tile 93.42 x 46.71 um (run release-1). Nothing connects on the north or
 east edge.
 
 .. list-table::
@@ -58,23 +63,48 @@ east edge.
      - Ports
      - Layers
      - Pins
-   * - west, within the spine (the middle 92 um)
+     - Span
+   * - west
      - ``te_*``
-     - M4 and M6
-     - 177
-   * - south, centred
+     - M4 and M6 by turns
+     - 177 (89 on M4, 88 on M6)
+     - y 51.8 to 135.4 um, the spine
+   * - south
      - ``fab_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[75:0]``, ``scan_out[75:0]``
-     - M7
+     - M7, on every second free track
      - 674
-   * - whole top face
-     - ``VDD``, ``VSS`` straps
-     - M9
-     -
+     - x 96.1 to 310.0 um, clear of the query SRAMs' widths
+   * - top face
+     - ``VDD``, ``VSS``
+     - M9 straps, 1.6 um wide, a rail every 50 um
+     - 2
+     - whole die
 
-The stream is timed for an adjacent tensor engine, with 500 ps outside the block in each direction. The fabric
-port and ``rst_n`` are timed with 680 ps outside, for a path across the core. ``scan_en`` is held low in the
-functional mode and timed in the shift mode at 100 MHz, with 4 ns outside, like every port in that mode. Both budgets count from
-the mean clock arrival at the block's port registers.
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, max and min
+     - Mode
+   * - ``te_*`` inputs and outputs
+     - 500 ps and 0 ps, for an adjacent tensor engine
+     - ``func``
+   * - ``te_req_ready`` from ``te_req_last``, ``te_req_first``, ``te_req_bank``
+     - 1,250 - 500 - 500 - 37 = 213 ps inside, combinational
+     - ``func``
+   * - ``fab_*``, ``rst_n``, ``scan_in``, ``scan_out``
+     - 680 ps and 0 ps, across the core
+     - ``func``
+   * - every port, ``scan_en`` included
+     - 4,000 ps and 0 ps at 100 MHz
+     - ``shift``
+
+Budgets count from the mean clock arrival at the block's registers. Every input is driven by a BUFx2 and every
+output loads 4 fF (stream outputs 2 fF in the functional mode). ``fab_in_ready`` comes from registers only.
+``scan_en`` is held low in the functional mode.
 
 Routing and power
 -----------------
@@ -85,25 +115,28 @@ Routing and power
   each side, so the chip routes across the block on them. The block's origin must stand on the chip's M7 pitch
   of 0.064 um for these tracks to be the chip's own.
 - The M7 obstruction carries a design rule width of 0.032 um. Only minimum-width wires of the block stand at
-  the gaps' edges, and the chip's router keeps the minimum spacing from them.
+  the gaps' edges, and the chip's router keeps the minimum spacing from them. The block's own M7 supply straps
+  stand on 2 of every 42 tracks, between reserved ones.
 - In a drop-in of the abstract in a die with 40 um margins, one chip net on each of the 2,120 reserved tracks
   routed straight across the block with no router violation and no overflow (run dropin-1). The global router
   kept them on their tracks only with the nets held to M7, a strip of M7 closed beside the block's west and east
   edges one reserved pitch away, and no rounds of overflow removal.
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
-  each rail is fed at bumps on a 50 um pitch on its M9 straps. A sparser bump grid over the block breaks that
-  assumption.
-- The block's power is taken from the sustained-workload run, with the SRAMs counted at 6 mW (256x256) and 2 mW
-  (the others). Each tile draws 2.82 mW at TT in that run (run signoff-tile-2).
+  each rail is fed at bumps 50 um apart on its M9 straps, each bump a 16 um pad. A sparser bump grid over the
+  block breaks that assumption. The top reads VDD 1.37% and VSS 1.41%, the tile 0.12% (run release-1).
+- The block draws 85.9 mW at TT in the sustained workload: 22.7 mW in the eight tiles (2.84 mW each), the SRAMs
+  at 6 mW (256x256) and 2 mW (the others) as the specification sets beside their own Liberty power, and the top's
+  cells (run release-1). The SRAM and tile figures are estimates.
 
 Clock
 -----
 
 ``clk`` enters on the south edge, centred, and one tree inside the block serves the top, the tiles and the SRAMs.
-The chip balances its own clock to the insertion delay from the ``clk`` pin to the port registers, about 400 ps
-at SS on the routed top (run route-1), which its Liberty views give. The block has no other clock, and no clock leaves it.
-In shift mode ``clk`` runs at 100 MHz.
+The block's registers see the clock 376 ps after the pin on average at SS (357 to 389 ps) and 226 ps at FF
+(212 to 237 ps), which the Liberty views give at the ports. The chip balances its own clock to that insertion
+delay. The SRAMs are clocked at least 68 ps ahead of the registers' mean at FF, so that their 50 ps of input hold
+is met by skew. The block has no other clock, and no clock leaves it. In shift mode ``clk`` runs at 100 MHz.
 
 Scan
 ----
@@ -125,9 +158,10 @@ Scan
      - chain outputs
 
 There are 76 chains. Bit 8t + i is chain i of tile t (64 chains of 273 flops), and bits 64 to 75 are the top's
-own twelve (256 or 257 flops). No chain
-has more than 300 flops. The scan flops have an inverting output, so each chain inverts once per flop. The
-netlist gives the order and length of each chain.
+own twelve (256 or 257 flops). No chain has more than 300 flops. The scan flops have an inverting output, so
+each chain inverts once per flop. ``build/handoff/scan_chains.txt`` lists every chain with its length and ports.
+In the ``shift`` mode ``scan_en`` is timed at 100 MHz, with every port budget at 4 ns, and every clock gate passes
+the clock while it is high.
 
 Reset
 -----

@@ -649,6 +649,39 @@ The path from ``te_req_last``, ``te_req_first`` and ``te_req_bank`` to ``te_req_
 therefore sit at the west edge next to the pins, and the drain and bank state that they read is registered there,
 so that only the last gate or two depend on the beat itself.
 
+Margins
+~~~~~~~
+
+Every slack is positive in sign-off and in flat timing of the whole block, at both corners. The thin ones, and
+why each is enough (run release-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin
+     - Where, and why it holds
+   * - flat setup at SS
+     - +7.8 ps
+     - ``te_req_bank`` to ``te_req_ready``, the 213 ps combinational path. Flat timing and the flow count the clock
+       to the port budgets' reference pin with its derate, which sign-off does not, so this path reads about
+       50 ps better there.
+   * - top setup at SS, sign-off
+     - +16.8 ps
+     - a partial-sum add in the post-processing, register to register
+   * - flat hold at FF
+     - +7.0 ps
+     - in the top's own logic; no tile path comes near it, since the tile alone keeps +14.1 ps
+   * - top hold at FF, sign-off
+     - +6.8 ps
+     - over the 8 ps hold uncertainty, which already covers the tree's variation
+   * - SRAM clock lead at FF
+     - 68.2 ps least (query SRAM 2), against the 60 ps sized above
+     - the tree aims at 72 ps and takes no less than 66 ps, and routing took up to 6 ps of it
+   * - accumulate loop at SS, flat
+     - +118.6 ps, against 40 ps
+     - every register that closes on itself in each of the 128 lanes
+
 Drain against the pass length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -87,4 +87,6 @@ Figures
 Timing figures are from ``--only sdc,constrained,exceptions,slack,clocks,electrical`` at each level, all passed.
 The top's setup fell by 22 ps on a path in the post-processing that the derates do not touch, a change of the
 placement. The first partial-sum bank's clock lead at FF came out at 59.4 ps after routing, under the 60 ps that
-the specification sizes, so the clock tree now aims at 75 ps.
+the specification sizes. At 75 ps no tree net within reach of query SRAM 3 gave enough, so the tree now aims at
+72 ps and takes the net that leads most where none gives that, down to 66 ps. The rebuilt top's least routed
+lead is 68.2 ps (query SRAM 2).
