@@ -716,8 +716,8 @@ past the next block's first beat. We expect 256 cycles a pass plus a few.
 Size
 ~~~~
 
-The plan's estimates stand beside the figures of the first synthesis (run place-1) and of the routed layout
-(run route-2). The table was corrected from them, and nothing was added to reach the planned size.
+The plan's estimates stand beside the figures of the synthesis and the routed layout of run release-1. The
+table was corrected from them, and nothing was added to reach the planned size.
 
 .. list-table::
    :header-rows: 1
@@ -733,25 +733,28 @@ The plan's estimates stand beside the figures of the first synthesis (run place-
      - not counted
      - 121
    * - tile (16 lanes, FP32 converter, drain mux, input stage, gates)
-     - about 28,000
+     - about 16,000 (corrected from 28,000)
      - 15,318
-     - 17,954
+     - 17,664
      - 2,184
    * - top, own logic (probability pipeline for two keys, post-processing, fabric, control)
-     - about 20,000
-     - 17,805
-     - 38,372
+     - about 34,000 routed (corrected from 20,000)
+     - 17,765
+     - 33,995
      - 3,083
    * - whole block (eight tiles and the top)
-     - about 244,000
-     - 140,349
-     - 182,004
+     - about 170,000 (corrected from 244,000)
+     - 140,309
+     - 175,307
      - 20,555
 
 The tile's flops come from 16 lanes of 121, 163 in the input stage, about 80 in the drain read and a few pipeline
 flags, 2,184 in all. Its function takes 15,300 cells, and the clock tree, the fan-out of the broadcast inputs,
-timing repair and hold buffers bring it to 18,000, well below the plan's 28,000. The top's routed count includes
-about 11,000 repeaters on its long buses, 2,700 of them on the fabric's write data to the four query SRAMs. The
+timing repair and hold buffers bring it to 17,700, well below the plan's 28,000. The top's own logic synthesizes
+to about 17,800 cells, near the plan's 20,000, but its buses span the 400 um spine, and about 16,000 buffers and
+inverters that layout adds bring it to about 34,000 (run repeaters-1). The query SRAMs' write data, one register
+feeding four SRAMs whose pin edges stand 310 um apart, takes about 4,600 of them for slew and wire length. A
+write-data register per column would not shorten that trunk, so the RTL keeps one. The
 lanes per tile move the size most. 16 are planned, 8 are accepted (one key a pass, at half the rate), and more
 than 16 are not. The locked cell ceilings are twice the estimates, 32,000 for the tile (twice the 16,000 corrected
 to sixteen lanes) and 40,000 for the top's own cells.
