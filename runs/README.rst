@@ -152,6 +152,42 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 10 (M7)
      - 0 (router)
      - 33,828 cells, 20,041 buffers and inverters; VDD 3.16%, VSS 5.03%
+   * - route-5
+     - tile
+     - detailed route, whole sign-off (all passed but record)
+     - +106.9 (sign-off +118.8)
+     - 0
+     - +14.2 (sign-off +14.1)
+     - 0
+     - 0 (router)
+     - 17,663 cells
+   * - route-5
+     - top
+     - detailed route, sign-off timing checks
+     - +8.0 (sign-off +18.6)
+     - 0
+     - +7.4 (sign-off +7.2)
+     - 8 (M7)
+     - 0 (router)
+     - 36,329 cells
+   * - ir-1
+     - top
+     - power grid variants, power and ir only
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - VDD 3.21% to 1.36%, VSS 6.01% to 1.16%
+   * - signoff-top-6
+     - top
+     - whole sign-off
+     - +7.7 (sign-off +16.8)
+     - 0
+     - +7.0 (sign-off +6.8)
+     - 0
+     - 724 (drc, SRAM pin pairs)
+     - 33,998 cells; drop 1.15% with tiles at no power
 
 Records of the runs that decided something:
 
@@ -169,3 +205,6 @@ Records of the runs that decided something:
 - `repeaters-1 <repeaters-1.rst>`_
 - `RTL freeze <rtl-freeze.rst>`_
 - `loop-1 <loop-1.rst>`_
+- `route-5 <route-5.rst>`_
+- `ir-1 <ir-1.rst>`_
+- `signoff-top-6 <signoff-top-6.rst>`_
