@@ -410,7 +410,7 @@ The south pins cross the south tile row on M7 to port buffers in the spine. Alon
 M7 tracks outside the reserved ones, so the 670 pins and their wires take a small share of them. The pins stand
 on every second of these tracks, and on none within 2 um of a query SRAM's width, so that each wire enters the
 spine beside an SRAM and not in the 4 um strip under it, where its buffers would crowd the supply rails. The row
-runs from about 101 to 305 um (run repeaters-1).
+runs from about 96 to 310 um (run release-1).
 
 Layers
 ~~~~~~
