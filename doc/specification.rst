@@ -366,7 +366,10 @@ Tile outline
 
 The tile is a 2:1 rectangle at 58% utilization. Its core is sized from the synthesized cell area, with 12%
 allowed for the scan swap, the clock tree, hold buffers and repair, so that the routed tile stands at 58%. It is
-93.4 x 46.7 um (run route-2). It routes M1 to M5, and its supply straps on M5 are its supply pins.
+93.4 x 46.7 um (run release-1). It routes M1 to M5, and its supply straps on M5 are its supply pins.
+
+.. image:: atb_tile.png
+   :alt: Routed tile: sixteen lanes, pins along the north edge
 
 All 220 pins sit on the north long edge on M5, where the top reaches them on M5 and M6. At 93.4 um the edge has
 about 1,900 M5 tracks, and the pins stand three tracks apart. The 128 ``bc_q`` pins are grouped over the pin
@@ -385,7 +388,7 @@ Top outline
   part holds the stream interface, the row-statistics SRAM and the probability pipeline. Its centre holds the
   fabric decoder, configuration, post-processing, the cosine and sine SRAM and both banks. Each column holds its
   query SRAM, its broadcast register and its drain register stage.
-- The die is 406.9 x 187.7 um (run route-3): four tiles of 93.4 um and three channels of 10 um across, two
+- The die is 406.9 x 187.7 um (run release-1): four tiles of 93.4 um and three channels of 10 um across, two
   tiles of 46.7 um and the spine up, and about 1 um of clearance at each edge.
 
 Pins of the top:
