@@ -39,6 +39,11 @@ on the same line as the pin. Cutting every wire of one window back by 16 nm (``s
 left the same six markers as the window as routed (``signoff-top-6-pin-as-routed.png``, green the router's wire,
 orange the pin, blue the supply stripe, red the markers): no shape of the design takes part.
 
+Leaving the SRAMs' supply pins out of the stream altogether cleared the markers on route-3, but lvs then failed,
+since the SRAMs' VDD and VSS reached no placed shape, so the stream keeps them. The pairs are 131 pins of each
+query SRAM, 35 of each 64-bit SRAM and 19 of the table SRAM (``rd_out`` and ``wd_in`` bits, two ``addr_in`` bits
+and ``clk`` or ``we_in``), 648 in all, and 13 of the kit's 15 fakeram LEFs have the same 24 nm gap.
+
 No placement, pin access or routing setting of the design can move a spacing that lies inside the macro's own
 abstract, so the item stands in ``signoff/pending`` as a fault of the check's reading of the kit's SRAM, with
 ``make check-sram-markers`` holding every marker of the run to that pin and stripe pair. It fails on a marker
