@@ -1,32 +1,33 @@
 name,figure,value
 atb_tile,bench_drain_cycles,154
 atb_tile,bench_ds_latency_cycles,11
+atb_tile,bench_late_drain_cycles,150
 atb_tile,bench_pass_cycles,256
-atb_tile,cell_area_um2,2424.89
+atb_tile,cell_area_um2,2413.82
 atb_tile,core_area_um2,4213.47
 atb_tile,die_area_um2,4363.65
 atb_tile,excepted_endpoints,0
 atb_tile,exceptions,1
-atb_tile,hold_slack_ns,0.014079
+atb_tile,hold_slack_ns,0.014124
 atb_tile,period_ns,1.25
-atb_tile,power_mw,2.82353
-atb_tile,setup_slack_ns,0.103568
+atb_tile,power_mw,2.83754
+atb_tile,setup_slack_ns,0.118767
 atb_tile,synth_cells,15318
-atb_tile,timed_endpoints,8824
-atb_tile,wire_length_um,77834.1
+atb_tile,timed_endpoints,11011
+atb_tile,wire_length_um,78112.5
 atb_top,bench_drain_cycles,154
 atb_top,bench_ds_latency_cycles,11
 atb_top,bench_late_drain_cycles,150
 atb_top,bench_pass_cycles,256
-atb_top,cell_area_um2,4432.57
+atb_top,cell_area_um2,4161.12
 atb_top,core_area_um2,36394.1
 atb_top,die_area_um2,76363
 atb_top,excepted_endpoints,0
 atb_top,exceptions,1
-atb_top,hold_slack_ns,0.006495
+atb_top,hold_slack_ns,0.006779
 atb_top,period_ns,1.25
-atb_top,power_mw,86.1444
-atb_top,setup_slack_ns,0.04093
-atb_top,synth_cells,17984
-atb_top,timed_endpoints,18564
-atb_top,wire_length_um,512395
+atb_top,power_mw,84.4889
+atb_top,setup_slack_ns,0.016812
+atb_top,synth_cells,17765
+atb_top,timed_endpoints,21660
+atb_top,wire_length_um,423028
