@@ -124,8 +124,8 @@ Routing and power
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
   each rail is fed at bumps 50 um apart on its M9 straps, each bump a 16 um pad. A sparser bump grid over the
-  block breaks that assumption. The top reads VDD 1.37% and VSS 1.41%, the tile 0.12% (run release-1).
-- The block draws 85.9 mW at TT in the sustained workload: 22.7 mW in the eight tiles (2.84 mW each), the SRAMs
+  block breaks that assumption. The top reads VDD 1.16% and VSS 0.96%, the tile 0.10% (run release-1).
+- The block draws 84.5 mW at TT in the sustained workload: 22.7 mW in the eight tiles (2.84 mW each), the SRAMs
   at 6 mW (256x256) and 2 mW (the others) as the specification sets beside their own Liberty power, and the top's
   cells (run release-1). The SRAM and tile figures are estimates.
 
@@ -134,7 +134,7 @@ Clock
 
 ``clk`` enters on the south edge, centred, and one tree inside the block serves the top, the tiles and the SRAMs.
 The block's registers see the clock 376 ps after the pin on average at SS (357 to 389 ps) and 226 ps at FF
-(212 to 237 ps), which the Liberty views give at the ports. The chip balances its own clock to that insertion
+(212 to 237 ps), with 31 ps of skew at SS, which the Liberty views give at the ports. The chip balances its own clock to that insertion
 delay. The SRAMs are clocked at least 68 ps ahead of the registers' mean at FF, so that their 50 ps of input hold
 is met by skew. The block has no other clock, and no clock leaves it. In shift mode ``clk`` runs at 100 MHz.
 
