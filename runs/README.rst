@@ -188,6 +188,24 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 724 (drc, SRAM pin pairs)
      - 33,998 cells; drop 1.15% with tiles at no power
+   * - release-1
+     - tile
+     - whole sign-off from a clean checkout
+     - sign-off +118.8
+     - 0
+     - sign-off +14.1
+     - 0
+     - 0
+     - 17,664 cells, 57.7%
+   * - release-1
+     - top
+     - whole sign-off from a clean checkout
+     - sign-off +16.8 (flat +7.8)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - 0
+     - 724 (SRAM pin pairs, tool item)
+     - 33,998 cells; VDD 1.16%, VSS 0.96%
 
 Records of the runs that decided something:
 
@@ -208,3 +226,4 @@ Records of the runs that decided something:
 - `route-5 <route-5.rst>`_
 - `ir-1 <ir-1.rst>`_
 - `signoff-top-6 <signoff-top-6.rst>`_
+- `release-1 <release-1.rst>`_
