@@ -78,4 +78,14 @@ SRAM timing and the SRAMs' power are estimates from their typical-only views and
 Release runs
 ------------
 
-``signoff run --release`` at both levels on this build follows in the next commit.
+``signoff run --release`` at both levels on the same build, each with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS atb_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   FAIL  drc          3 of 4 items passed, 2110 s
+         fail rule/M4.S.2: 724 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+   SIGNOFF FAIL atb_top (not signed off): 31 passed; failed: drc; not applicable: frozen, antenna
+
+A release allows no open item, so the top's drc item fails it. The tile is released, and the block is not
+signed off. The ``record`` check passed at both levels against the figures that the run above wrote.
