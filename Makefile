@@ -197,7 +197,7 @@ handoff: tile top top-views check-slvt
 	$(call scan_chain_list,atb_tile)
 	$(call scan_chain_list,atb_top)
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
-	  $(HANDOFF)/gds_contents.rpt
+	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
 	  echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d' ' -f1)"; \
 	done > manifest.txt
@@ -233,7 +233,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test tile-place tile-equiv \
   tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-sram-markers check-floorplan \
+SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan \
   check-reservation scan-shift reset-x
 
 test:
@@ -253,12 +253,6 @@ signoff-tile: tile
 
 signoff-top: top
 	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# The kit's SRAM LEF stands each M4 signal pin 24 nm from a supply stripe, which the drc check reads as a
-# spacing fault (signoff/pending). This holds every such marker of the top's sign-off run to that pair.
-check-sram-markers:
-	$(PYTHON) scripts/check_sram_pin_markers.py build/signoff/atb_top/drc/violations.txt $(TOP)/route.def \
-	  $(PLATFORM_DIR)/lef
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -36,8 +37,9 @@ def copy_pins(layout, cell):
 
 # CELL LAYOUTS
 # The DEF reader takes each cell from the first of these layouts that holds it, so that a block's cells, which
-# are the kit's too, come in once. Macros without a layout of their own come in as the pins of their LEF, which
-# are copied to the drawn metal that the wires of this level end on.
+# are the kit's too, come in once. The SRAMs have no layout in the kit: they are streamed as empty cells, the
+# black boxes that the kit's own flow streams, so that sign-off draws them from their LEF pins and judges the
+# design's wires against those pins but not the abstract's own pins against each other.
 lef_files = paths(lefs)
 cell_layouts = []
 laid_out = set()
@@ -46,15 +48,14 @@ for name in paths(gds_files):
     cell_layout.read(name)
     cell_layouts.append(cell_layout)
     laid_out.update(cell.name for cell in cell_layout.each_cell())
-abstract = set()
+black_boxes = set()
 for name in paths(abstract_lefs):
-    cell_layout = pya.Layout()
-    options = lefdef_options(lef_files[:1], 1)
-    cell_layout.read(name, options)
-    for cell in cell_layout.top_cells():
-        copy_pins(cell_layout, cell)
-        abstract.add(cell.name)
-    cell_layouts.append(cell_layout)
+    with open(name) as text:
+        black_boxes.update(re.findall(r"^MACRO\s+(\S+)", text.read(), re.M))
+empty_layout = pya.Layout()
+for name in sorted(black_boxes):
+    empty_layout.create_cell(name)
+cell_layouts.append(empty_layout)
 
 # DEF
 # The LEF files are named in full, because the technology file counts its own from the DEF's folder. Vias take
@@ -74,8 +75,12 @@ for index in design.each_child_cell():
     cell = layout.cell(index)
     if cell.name.startswith(top + "_"):
         continue
-    if cell.name in abstract:
-        print(f"note: {cell.name} is streamed from its LEF pins")
+    if cell.name in black_boxes:
+        if not cell.bbox().empty():
+            print(f"ERROR: SRAM cell {cell.name} holds shapes")
+            errors += 1
+        else:
+            print(f"note: {cell.name} is streamed as an empty black box")
     elif cell.name not in laid_out or cell.bbox().empty():
         print(f"ERROR: cell {cell.name} has no layout")
         errors += 1

@@ -4,7 +4,8 @@ from collections import Counter
 
 import klayout.db as db
 
-top_gds, def_file, top, tile_gds, tile, report_file = sys.argv[1:]
+top_gds, def_file, top, tile_gds, tile, report_file = sys.argv[1:7]
+black_boxes = set(sys.argv[7:])
 lines = []
 failures = 0
 
@@ -46,13 +47,18 @@ def layer_names(cell):
                    for index in layout.layer_indexes() if not cell.begin_shapes_rec(index).at_end()})
 
 
-# Each macro stands in the GDS as often as in the layout, and has a layout of its own.
+# Each macro stands in the GDS as often as in the layout. The SRAMs are black boxes with no shapes, every
+# other macro has a layout of its own.
 for master, count in sorted(macros.items()):
     cell = layout.cell(master)
     if cell is None or placed[master] != count:
         note(f"{master}: {count} in the layout, {placed[master]} in the GDS", False)
         continue
     layers = layer_names(cell)
+    if master in black_boxes:
+        shapes = f"shapes on {' '.join(layers)} where a black box is expected" if layers else "black box with no shapes"
+        note(f"{master}: {count} instances, {shapes}", not layers)
+        continue
     if not layers:
         note(f"{master}: {count} instances with no shapes", False)
         continue
