@@ -183,10 +183,18 @@ proc report_stage {stage} {
   puts $report [format "setup_wns_ps %.1f" [worst_slack -max]]
   puts $report [format "setup_tns_ps %.1f" [total_negative_slack -max]]
   if {[info exists ::loop_registers]} {
-    set loop [lmap pin [get_pins -of_objects [get_cells $::loop_registers] -filter "name == D"] {
-      get_property $pin slack_max
-    }]
+    set loop {}
+    dict for {group pattern} $::loop_registers {
+      set pins [get_pins -of_objects [get_cells $pattern] -filter "name == D"]
+      if {![llength $pins]} {
+        error "loop group $group: no register matches $pattern"
+      }
+      set slacks [lmap pin $pins {get_property $pin slack_max}]
+      puts $report [format "loop_wns_ps_%s %.1f (%d endpoints)" $group [tcl::mathfunc::min {*}$slacks] [llength $pins]]
+      lappend loop {*}$slacks
+    }
     puts $report [format "loop_wns_ps %.1f" [tcl::mathfunc::min {*}$loop]]
+    puts $report "loop_endpoints [llength $loop]"
   }
   if {[info exists ::corner_names]} {
     foreach name $::corner_names {
@@ -200,7 +208,8 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $::out/${stage}_setup.rpt
   if {[info exists ::loop_registers]} {
-    report_checks -path_delay max -to [get_cells $::loop_registers] -group_path_count 5 > $::out/${stage}_loop.rpt
+    report_checks -path_delay max -to [get_cells [dict values $::loop_registers]] -group_path_count 5 \
+      > $::out/${stage}_loop.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/${stage}_electrical.rpt
   if {[info exists ::corner_names]} {

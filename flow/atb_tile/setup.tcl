@@ -22,7 +22,11 @@ set place_density 0.70
 # TIMING
 # Repair aims past the clock so that the accumulate loop keeps its margin once the tile is timed flat.
 set setup_margin 60
-set loop_registers {*.u_lane.accumulator_q*}
+set loop_registers {
+  significand *.u_lane.accumulator_q*
+  exponent    *.u_lane.exponent_q*
+  flags       *.u_lane.accumulator_special_q*
+}
 
 # CLOCK TREE
 set timing_corners {SS FF}
