@@ -93,7 +93,7 @@ define early_signoff
 	$(SIGNOFF) run $(2) -j $(THREADS) --early $(3) --out build/signoff_early_$(1)
 endef
 
-# stream LEVEL, macro LEFs, macro GDS, LEFs of macros without GDS (streamed as their pins)
+# stream LEVEL, macro LEFs, macro GDS, LEFs of the SRAMs (streamed as empty black boxes)
 define stream
 	$(KLAYOUT) -zz -r flow/gds.py -rd top=$(1) -rd def_file=build/$(1)/route.def -rd out_file=build/$(1)/$(1).gds \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(3)" \
