@@ -186,7 +186,7 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - +7.0 (sign-off +6.8)
      - 0
-     - 724 (drc, SRAM pin pairs)
+     - 724 (drc, SRAM pins drawn by the stream)
      - 33,998 cells; drop 1.15% with tiles at no power
    * - release-1
      - tile
@@ -204,8 +204,17 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - sign-off +6.8 (flat +7.0)
      - 0
-     - 724 (SRAM pin pairs, tool item)
+     - 724 (SRAM pins drawn by the stream)
      - 33,998 cells; VDD 1.16%, VSS 0.96%
+   * - signoff-top-7
+     - top
+     - release-1 layout streamed again with empty SRAM cells, drc and lvs only
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 (drc), lvs passed
+     - 33,998 cells
 
 Records of the runs that decided something:
 
@@ -227,3 +236,4 @@ Records of the runs that decided something:
 - `ir-1 <ir-1.rst>`_
 - `signoff-top-6 <signoff-top-6.rst>`_
 - `release-1 <release-1.rst>`_
+- `signoff-top-7 <signoff-top-7.rst>`_

@@ -27,7 +27,9 @@ Verdicts
    11 passed, 0 failed
 
 The top's one open item is the drc check's reading of the kit's SRAM pins (``runs/signoff-top-6.rst``), listed in
-``signoff/pending`` with a ``tool:`` reason. Every other check passed at both levels, among them ``rebuilt``
+``signoff/pending`` with a ``tool:`` reason. Later finding (signoff-top-7): the item was our stream's, which drew
+the SRAMs' LEF pins into their cells. With the SRAM cells streamed empty, drc passed on this same layout, so the
+``tool:`` reason above was not true. Every other check passed at both levels, among them ``rebuilt``
 (the committed hand-off copies equal the built ones), ``levels``, ``faults`` and ``ir``.
 
 Figures

@@ -44,6 +44,11 @@ since the SRAMs' VDD and VSS reached no placed shape, so the stream keeps them. 
 query SRAM, 35 of each 64-bit SRAM and 19 of the table SRAM (``rd_out`` and ``wd_in`` bits, two ``addr_in`` bits
 and ``clk`` or ``we_in``), 648 in all, and 13 of the kit's 15 fakeram LEFs have the same 24 nm gap.
 
+Later finding (signoff-top-7): the markers came from our stream, which drew the SRAMs' LEF pins into their cells,
+so that the check judged the kit's abstract as a laid-out macro. With the SRAM cells streamed empty the check
+takes them as black boxes and drc passes with no M4.S.2 marker. The conclusion below, which called the item a
+fault of the check, was wrong and is kept as it was written.
+
 No placement, pin access or routing setting of the design can move a spacing that lies inside the macro's own
 abstract, so the item stands in ``signoff/pending`` as a fault of the check's reading of the kit's SRAM, with
 ``make check-sram-markers`` holding every marker of the run to that pin and stripe pair. It fails on a marker
