@@ -19,7 +19,7 @@ with a manifest of sizes and checksums.
      - ``atb_top``
      - ``atb_tile``
    * - GDS
-     - merged, with the tiles' layout and the SRAMs' pins
+     - merged, with the tiles' layout and the SRAMs as empty cells
      - own
    * - LEF
      - abstract with pins and obstructions, M7 open on the reserved tracks
@@ -41,9 +41,8 @@ with a manifest of sizes and checksums.
        with their lengths and ports
      - tile pin order, by position along the north edge
 
-The kit has no layout for the SRAMs, so the top's GDS holds only their pins, and the chip merges the memory
-layouts in their place. The SRAMs' supply stripes stay pin shapes there, because the kit's LEF starts each one
-24 nm beside a signal pin, closer than the M4 spacing rule. The SDC files carry the port budgets' reference pin
+The kit has no layout for the SRAMs, so each SRAM stands in the top's GDS as an empty cell of its master's name
+(a black box), and the chip merges the memory layouts in their place. The SDC files carry the port budgets' reference pin
 of the routed layout, a port register near the mean clock arrival, and read in any timer. They derate the SRAMs'
 hold check at SS only where ``SIGNOFF_CORNER`` is set to ``SS``.
 
