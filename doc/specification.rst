@@ -358,6 +358,35 @@ the tile. ``dr_req`` and ``dr_lane`` are registered, the lane is selected into a
 conversion goes into the output register. The top reads a drain register only after the copy, and the refusal
 rule keeps the next copy from landing before the last read of the previous pass.
 
+States the ports cannot observe
+-------------------------------
+
+Five pieces of logic guard a state that no input sequence carries to the ports, with ``scan_en`` low as in
+function. A change confined to them leaves every output the same in every cycle, so no test at the ports can
+catch it, and the mutation check keeps them as survivors (run mutants-2). We list why each stays hidden.
+
+- Leading one at bit 0 in ``atb_fp32_add``. The aligned sum ``total_q`` is never exactly 1. An addition gives at
+  least 2^26, the larger significand with its three guard bits. In a subtraction, an alignment shift of 0 or 1
+  leaves a multiple of 4, and a shift of 2 or more brings the smaller operand below 2^25, so the difference stays
+  above 2^25. A proof over all pairs of FP32 inputs agrees (run mutants-2). The register loads the sum on every
+  edge, so the normalizer never meets a sum whose only one is bit 0.
+- ``op_issued`` in the fabric, which stops a bank read after address 255. A ``BANK_READ`` ends in the cycle
+  that takes the data of address 255, and the fabric goes back to its header state in that same cycle. Without
+  the flag the bank sees one more read, of address 0, in that cycle. Its data arrive after the fabric has left
+  the bank state, so no response beat takes them, and the drain cannot use the bank in that cycle either,
+  because the bank stays busy until the next edge. For ``BANK_CLEAR`` and ``BANK_READ_CLEAR`` the flag rises in
+  the cycle that ends the operation and is never read high.
+- ``y_q`` in the drain sequencer, which loads only while the drain runs. The step counter also passes the
+  capture steps 6, 8 and 10 while the drain waits for its start. A value loaded there is replaced at step 6 of
+  the drain, before the rotation reads ``y_q`` at step 7, and the rotation's output counts only at its own steps.
+- Reset value of ``product_valid_q`` in the tile. Were it high, the lane gates would stay open for one edge after
+  reset with no beat. That edge loads a zero product and adds it to the cleared accumulator, which loads the
+  reset values again.
+- ``input_valid`` in the enable of each lane's ``exponent_q``. Outside reset, the lane gate opens only on a beat
+  and in the cycle after it. In that cycle the tile's operand registers, which load only with ``bc_valid``,
+  still hold the beat's operands, and ``input_first`` is low. The product exponent is that of the beat, which is
+  never above ``exponent_q``, so the register keeps its value either way.
+
 Floorplan
 ---------
 
