@@ -215,6 +215,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not read
      - 0 (drc), lvs passed
      - 33,998 cells
+   * - mutants-2
+     - tile and top
+     - function checks only (lock, design, bench, coverage, mutants)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - mutants caught: tile 30 of 30 and 19 of 20, top 29 of 30 and 17 of 20
 
 Records of the runs that decided something:
 
@@ -237,3 +246,4 @@ Records of the runs that decided something:
 - `signoff-top-6 <signoff-top-6.rst>`_
 - `release-1 <release-1.rst>`_
 - `signoff-top-7 <signoff-top-7.rst>`_
+- `mutants-2 <mutants-2.rst>`_
