@@ -224,6 +224,24 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run
      - not run
      - mutants caught: tile 30 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+   * - release-2
+     - tile
+     - whole sign-off from a clean checkout, and the release run
+     - sign-off +118.8
+     - 0
+     - sign-off +14.1
+     - 0
+     - 0
+     - 17,664 cells, 57.7%
+   * - release-2
+     - top
+     - whole sign-off from a clean checkout, and the release run
+     - sign-off +16.8 (flat +7.8)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - 0
+     - 0 (SRAMs as black boxes)
+     - 33,998 cells; VDD 1.16%, VSS 0.96%
 
 Records of the runs that decided something:
 
@@ -247,3 +265,4 @@ Records of the runs that decided something:
 - `release-1 <release-1.rst>`_
 - `signoff-top-7 <signoff-top-7.rst>`_
 - `mutants-2 <mutants-2.rst>`_
+- `release-2 <release-2.rst>`_

@@ -86,4 +86,5 @@ The sign-off command's design check refuses a bench that binds into the design (
 checks cannot stand in the sign-off bench. They run in ``make test`` instead, in both simulators. The flat
 check was seen failing with ``LOOP_MARGIN=200``, with the exponent group renamed in a copy of the script, and
 with only the shift mode timed at SS. The flow's own stage reports (``loop_wns_ps`` in the summary and
-``STAGE_loop.rpt``) still cover only ``accumulator_q``.
+``STAGE_loop.rpt``) still cover only ``accumulator_q``. Later (release-2) they cover all three groups, 688
+endpoints a tile, and stop on a group that matches no register.
