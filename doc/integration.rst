@@ -52,7 +52,7 @@ spread (specification, Memories), and is an estimate.
 Outline and pins
 ----------------
 
-The die is 406.944 x 187.65 um and each tile 93.42 x 46.71 um (run release-1). Nothing connects on the north or
+The die is 406.944 x 187.65 um and each tile 93.42 x 46.71 um (run release-2). Nothing connects on the north or
 east edge.
 
 .. list-table::
@@ -123,10 +123,10 @@ Routing and power
 - M8 and M9 carry the supply only, and the M9 straps are the block's supply pins.
 - The static IR drop of 2% a rail is shared as 0.3% inside each tile and 1.7% in the top. The top's share assumes
   each rail is fed at bumps 50 um apart on its M9 straps, each bump a 16 um pad. A sparser bump grid over the
-  block breaks that assumption. The top reads VDD 1.16% and VSS 0.96%, the tile 0.10% (run release-1).
+  block breaks that assumption. The top reads VDD 1.16% and VSS 0.96%, the tile 0.10% (run release-2).
 - The block draws 84.5 mW at TT in the sustained workload: 22.7 mW in the eight tiles (2.84 mW each), the SRAMs
   at 6 mW (256x256) and 2 mW (the others) as the specification sets beside their own Liberty power, and the top's
-  cells (run release-1). The SRAM and tile figures are estimates.
+  cells (run release-2). The SRAM and tile figures are estimates.
 
 Clock
 -----

@@ -395,7 +395,7 @@ Tile outline
 
 The tile is a 2:1 rectangle at 58% utilization. Its core is sized from the synthesized cell area, with 12%
 allowed for the scan swap, the clock tree, hold buffers and repair, so that the routed tile stands at 58%. It is
-93.4 x 46.7 um (run release-1). It routes M1 to M5, and its supply straps on M5 are its supply pins.
+93.4 x 46.7 um (run release-2). It routes M1 to M5, and its supply straps on M5 are its supply pins.
 
 .. image:: atb_tile.png
    :alt: Routed tile: sixteen lanes, pins along the north edge
@@ -417,7 +417,7 @@ Top outline
   part holds the stream interface, the row-statistics SRAM and the probability pipeline. Its centre holds the
   fabric decoder, configuration, post-processing, the cosine and sine SRAM and both banks. Each column holds its
   query SRAM, its broadcast register and its drain register stage.
-- The die is 406.9 x 187.7 um (run release-1): four tiles of 93.4 um and three channels of 10 um across, two
+- The die is 406.9 x 187.7 um (run release-2): four tiles of 93.4 um and three channels of 10 um across, two
   tiles of 46.7 um and the spine up, and about 1 um of clearance at each edge.
 
 Pins of the top:
@@ -442,7 +442,7 @@ The south pins cross the south tile row on M7 to port buffers in the spine. Alon
 M7 tracks outside the reserved ones, so the 670 pins and their wires take a small share of them. The pins stand
 on every second of these tracks, and on none within 2 um of a query SRAM's width, so that each wire enters the
 spine beside an SRAM and not in the 4 um strip under it, where its buffers would crowd the supply rails. The row
-runs from about 96 to 310 um (run release-1).
+runs from about 96 to 310 um (run release-2).
 
 Layers
 ~~~~~~
@@ -685,7 +685,7 @@ Margins
 ~~~~~~~
 
 Every slack is positive in sign-off and in flat timing of the whole block, at both corners. The thin ones, and
-why each is enough (run release-1):
+why each is enough (run release-2):
 
 .. list-table::
    :header-rows: 1
@@ -748,7 +748,7 @@ past the next block's first beat. We expect 256 cycles a pass plus a few.
 Size
 ~~~~
 
-The plan's estimates stand beside the figures of the synthesis and the routed layout of run release-1. The
+The plan's estimates stand beside the figures of the synthesis and the routed layout of run release-2. The
 table was corrected from them, and nothing was added to reach the planned size.
 
 .. list-table::
