@@ -12,7 +12,8 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
-	top-cts top-grt top-route top-gds top top-views handoff test signoff function-tile function-top signoff-tile signoff-top
+	top-cts top-grt top-route top-gds top top-views handoff test signoff function-tile function-top signoff-tile signoff-top \
+	adder-proof
 
 all: tile top
 
@@ -230,14 +231,23 @@ include tools/checks.mk
 include tools/dropin.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test tile-place tile-equiv \
-  tile-equiv-fault tile-early top-early check-floorplan
+TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test adder-proof tile-place \
+  tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan \
   check-reservation scan-shift reset-x
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
+
+# The aligned sum of the adder is never exactly 1, for every pair of inputs, so its normalizer never takes bit 0
+# as the leading one.
+adder-proof:
+	mkdir -p build/checks
+	$(YOSYS) -q -l build/checks/adder_proof.log scripts/adder_sum_proof.ys > /dev/null
+	@grep -c "SAT proof finished - no model found: SUCCESS" build/checks/adder_proof.log | grep -qx 2 || \
+	  { echo "ADDER PROOF FAIL"; exit 1; }
+	@echo "ADDER PROOF PASS: the aligned sum is never 1 at either width"
 
 function-tile:
 	$(SIGNOFF) run signoff/atb_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_tile

@@ -87,5 +87,8 @@ What stays open
 - The five survivors stay. The bars are met at both levels, so no pending row is needed.
 - The cases of mutants 90, 96, 105 and 106 rest on the RTL as read and on the traces of the twelve runs, not on
   a proof. The command's own proof gave no answer for them within its time.
-- The trace comparison and the proof ran on scratch copies and are not part of the repository.
+- The trace comparison and the proof ran on scratch copies and are not part of the repository. Later, the
+  adder's proof became ``make adder-proof``, which binds an assertion on the aligned sum into the unchanged RTL
+  and proves it at both widths (FP32 and BF16 output). It was seen failing with the assertion changed to a sum
+  of 4, and with its assertion file missing.
 - ``make bench-sim``, ``bench-verilator``, ``function-tile`` and ``function-top`` pass on this tree.
