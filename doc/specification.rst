@@ -368,8 +368,8 @@ catch it, and the mutation check keeps them as survivors (run mutants-2). We lis
 - Leading one at bit 0 in ``atb_fp32_add``. The aligned sum ``total_q`` is never exactly 1. An addition gives at
   least 2^26, the larger significand with its three guard bits. In a subtraction, an alignment shift of 0 or 1
   leaves a multiple of 4, and a shift of 2 or more brings the smaller operand below 2^25, so the difference stays
-  above 2^25. ``make adder-proof`` proves it for every pair of inputs at both widths. The register loads the sum on every
-  edge, so the normalizer never meets a sum whose only one is bit 0.
+  above 2^25. ``make adder-proof`` proves it for every pair of inputs at both widths. The register loads the sum
+  on every edge, so the normalizer never meets a sum whose only one is bit 0.
 - ``op_issued`` in the fabric, which stops a bank read after address 255. A ``BANK_READ`` ends in the cycle
   that takes the data of address 255, and the fabric goes back to its header state in that same cycle. Without
   the flag the bank sees one more read, of address 0, in that cycle. Its data arrive after the fabric has left
