@@ -4,8 +4,9 @@ release-2: release 1.0, one make signoff from a clean checkout
 A new clone of commit 4d0984b, ``build`` linked to an empty folder, and the README's command alone:
 ``make signoff SIGNOFF_FLAGS=--record``. It built both levels from RTL with the SRAMs streamed as empty black
 boxes (``runs/signoff-top-7.rst``), collected the hand-off set, ran the sign-off command at both levels and the
-project's checks, and rewrote ``runs/signoff.csv``. It took 62 minutes on eight threads. The later commits up to
-the release change documents only.
+project's checks, and rewrote ``runs/signoff.csv``. It took 62 minutes on eight threads. The later commits add the
+adder's proof to ``make test`` and change documents. None of them touches the layout or an input of the
+sign-off runs.
 
 Verdicts
 --------
