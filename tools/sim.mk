@@ -6,7 +6,7 @@ SIM_RTL = rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 BENCH_FILES := tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv
 MODEL_FILES := tb/atb_model_pkg.sv tb/atb_model_test.sv
 
-.PHONY: model-test bench-sim bench-verilator refusal-test
+.PHONY: model-test bench-sim bench-verilator refusal-test survivors
 
 # Model unit test in both simulators; each must also fail on a corrupted expectation.
 model-test:
@@ -70,3 +70,11 @@ refusal-test:
 	$(SIM) sim rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv --top refusal_tb --seed 1 \
 	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -E '^at |REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
 	grep '^REFUSAL PASS' $(SIM_BUILD)/refusal/sim.log
+
+# Each mutant that the mutation check leaves, applied to its module, against the design: every output port of the
+# top at every falling edge of the twelve bench runs. The caught mutant in the list must differ.
+survivors:
+	mkdir -p $(SIM_BUILD)
+	$(PYTHON) scripts/survivors.py scripts/survivors.json $(SIM_BUILD)/survivors designs/atb_top.json \
+	  "$(SIM) sim --top atb_tb --seed 1" -- $(SIM_RTL) -- tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_tb.sv \
+	  tb/atb_port_trace.sv
