@@ -231,8 +231,8 @@ include tools/checks.mk
 include tools/dropin.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test adder-proof tile-place \
-  tile-equiv tile-equiv-fault tile-early top-early check-floorplan
+TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test adder-proof survivors \
+  tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan \
   check-reservation scan-shift reset-x

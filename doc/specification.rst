@@ -364,6 +364,8 @@ States the ports cannot observe
 Five pieces of logic guard a state that no input sequence carries to the ports, with ``scan_en`` low as in
 function. A change confined to them leaves every output the same in every cycle, so no test at the ports can
 catch it, and the mutation check keeps them as survivors (run mutants-2). We list why each stays hidden.
+``make survivors`` applies each change to its module and compares every output of the top with the design's at
+every falling edge of the twelve bench runs; none differs (run survivors-1).
 
 - Leading one at bit 0 in ``atb_fp32_add``. The aligned sum ``total_q`` is never exactly 1. An addition gives at
   least 2^26, the larger significand with its three guard bits. In a subtraction, an alignment shift of 0 or 1

@@ -242,6 +242,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 0 (SRAMs as black boxes)
      - 33,998 cells; VDD 1.16%, VSS 0.96%
+   * - survivors-1
+     - top
+     - simulation only, outputs of the five surviving mutants against the design
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - no output differs in the twelve bench runs; the caught control mutant differs in all twelve
 
 Records of the runs that decided something:
 
@@ -266,3 +275,4 @@ Records of the runs that decided something:
 - `signoff-top-7 <signoff-top-7.rst>`_
 - `mutants-2 <mutants-2.rst>`_
 - `release-2 <release-2.rst>`_
+- `survivors-1 <survivors-1.rst>`_

@@ -90,5 +90,5 @@ What stays open
 - The trace comparison and the proof ran on scratch copies and are not part of the repository. Later, the
   adder's proof became ``make adder-proof``, which binds an assertion on the aligned sum into the unchanged RTL
   and proves it at both widths (FP32 and BF16 output). It was seen failing with the assertion changed to a sum
-  of 4, and with its assertion file missing.
+  of 4, and with its assertion file missing. The trace comparison became ``make survivors`` (run survivors-1).
 - ``make bench-sim``, ``bench-verilator``, ``function-tile`` and ``function-top`` pass on this tree.
