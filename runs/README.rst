@@ -242,6 +242,24 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 0 (SRAMs as black boxes)
      - 33,998 cells; VDD 1.16%, VSS 0.96%
+   * - release-3
+     - tile
+     - release-2 rebuilt from a clean checkout on a new machine, and the release run
+     - sign-off +118.8
+     - 0
+     - sign-off +14.1
+     - 0
+     - 0 (and 0 with a second draw of windows)
+     - 17,664 cells, 57.7%
+   * - release-3
+     - top
+     - release-2 rebuilt from a clean checkout on a new machine, and the release run
+     - sign-off +16.8 (flat +7.8)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - 0
+     - 0, SRAMs as black boxes (and 0 with a second draw of windows)
+     - 33,998 cells; VDD 1.16%, VSS 0.96%
    * - survivors-1
      - top
      - simulation only, outputs of the five surviving mutants against the design
@@ -276,3 +294,4 @@ Records of the runs that decided something:
 - `mutants-2 <mutants-2.rst>`_
 - `release-2 <release-2.rst>`_
 - `survivors-1 <survivors-1.rst>`_
+- `release-3 <release-3.rst>`_
