@@ -1,4 +1,7 @@
-CHECKS := build/checks
+CHECKS ?= build/checks
+TOP_BUILD ?= build/atb_top
+CHECK_SOURCE ?= .
+export CHECKS TOP_BUILD
 YOSYS ?= yosys
 VERILATOR ?= verilator
 
@@ -9,7 +12,8 @@ SCAN_MAX_LENGTH := 300
 CELL_MODELS := $(CHECKS)/cells.v
 CELL_MODEL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
 SRAM_MODELS := $(sort $(wildcard models/*.sv))
-RESET_X_RTL := rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(SRAM_MODELS) \
+RESET_X_RTL := $(CHECK_SOURCE)/rtl/atb_pkg.sv \
+  $(filter-out $(CHECK_SOURCE)/rtl/atb_pkg.sv,$(sort $(wildcard $(CHECK_SOURCE)/rtl/*.sv))) $(SRAM_MODELS) \
   tb/cells/ICGx1_ASAP7_75t_L.v
 
 .PHONY: checks flat-timing check-slvt scan-shift scan-shift-verilator reset-x top-repeaters
@@ -33,7 +37,7 @@ flat-timing:
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS)
-	@SLVT_LIMIT=$(SLVT_LIMIT) tclsh scripts/check_slvt.tcl build/atb_tile/route.v build/atb_top/route.v
+	@SLVT_LIMIT=$(SLVT_LIMIT) tclsh scripts/check_slvt.tcl build/atb_tile/route.v $(TOP_BUILD)/route.v
 
 # SIMULATION MODELS
 $(CELL_MODELS): scripts/scan_shift_cells.tcl
@@ -42,7 +46,9 @@ $(CELL_MODELS): scripts/scan_shift_cells.tcl
 	  > $(CHECKS)/cells.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cells.log; rm -f $@; exit 1; }
 
-$(CHECKS)/sim/%.v: build/%/route.v scripts/scan_shift.tcl
+$(CHECKS)/sim/atb_tile.v: build/atb_tile/route.v
+$(CHECKS)/sim/atb_top.v: $(TOP_BUILD)/route.v
+$(CHECKS)/sim/%.v: scripts/scan_shift.tcl
 	@mkdir -p $(CHECKS)/sim
 	LEVEL=$* COPY_ONLY=1 $(PNR) -threads $(THREADS) -no_splash -exit scripts/scan_shift.tcl > $(CHECKS)/sim/$*.log 2>&1 \
 	  || { tail -5 $(CHECKS)/sim/$*.log; rm -f $@; exit 1; }
@@ -96,10 +102,10 @@ scan-shift-verilator: $(CELL_MODELS) $(CHECKS)/sim/atb_tile.v $(CHECKS)/sim/atb_
 # The top's RTL and its routed netlist, with the tiles' routed netlist, in four states from X.
 reset-x: $(CELL_MODELS) $(CHECKS)/sim/atb_tile.v $(CHECKS)/sim/atb_top.v
 	@status=0; \
-	$(SIM) sim $(RESET_X_RTL) tb/reset_x_tb.sv --top reset_x_tb --seed 1 > $(CHECKS)/reset_x_rtl.log 2>&1 \
+	$(SIM) sim $(RESET_X_RTL) $(CHECK_SOURCE)/tb/reset_x_tb.sv --top reset_x_tb --seed 1 > $(CHECKS)/reset_x_rtl.log 2>&1 \
 	  || status=1; \
 	echo "RTL:"; grep -E '^RESET X|^cycle|^status|rror' $(CHECKS)/reset_x_rtl.log; \
-	$(SIM) sim $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS)/sim/atb_tile.v $(CHECKS)/sim/atb_top.v tb/reset_x_tb.sv \
+	$(SIM) sim $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS)/sim/atb_tile.v $(CHECKS)/sim/atb_top.v $(CHECK_SOURCE)/tb/reset_x_tb.sv \
 	  --timescale 1ns/1ps --top reset_x_tb --seed 1 > $(CHECKS)/reset_x_netlist.log 2>&1 || status=1; \
 	echo "Routed netlist:"; grep -E '^RESET X|^cycle|^status|rror' $(CHECKS)/reset_x_netlist.log; \
 	exit $$status

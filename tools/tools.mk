@@ -36,38 +36,40 @@ GDS_LEFS := $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 CELL_GDS := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_INPUTS := tools/tools.mk $(GDS_LEFS) $(CELL_GDS)
 
-# synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps
+# synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps, build folder if not the level's
 define synthesize
-	mkdir -p build/$(1)
+	mkdir -p $(or $(6),build/$(1))
 	THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(3)" SYNTH_LEFS="$(SYNTH_LEFS) $(4)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(5) \
-	SYNTH_RTL="$(2)" $(SYNTH) tools/synth.tcl $(1) build/$(1) > build/$(1)/synth.log 2>&1 \
-	  || { tail -20 build/$(1)/synth.log; exit 1; }
+	SYNTH_RTL="$(2)" $(SYNTH) tools/synth.tcl $(1) $(or $(6),build/$(1)) > $(or $(6),build/$(1))/synth.log 2>&1 \
+	  || { tail -20 $(or $(6),build/$(1))/synth.log; exit 1; }
 endef
 
-# place_and_route LEVEL, STAGE script under flow/
+# place_and_route LEVEL, STAGE script under flow/, build folder if not the level's
 define place_and_route
-	LEVEL=$(1) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2).log flow/$(2).tcl \
-	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+	LEVEL=$(1) LEVEL_BUILD=$(or $(3),build/$(1)) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash \
+	  -exit -log $(or $(3),build/$(1))/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(or $(3),build/$(1))/$(2).log; exit 1; }
 endef
 
-# report LEVEL, STAGE, timed afresh from the saved database
+# report LEVEL, STAGE, timed afresh from the saved database, build folder if not the level's
 define report
-	LEVEL=$(1) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit -log build/$(1)/$(2)_report.log flow/report.tcl \
-	  > /dev/null 2>&1 || { tail -20 build/$(1)/$(2)_report.log; exit 1; }
+	LEVEL=$(1) LEVEL_BUILD=$(or $(3),build/$(1)) STAGE=$(2) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash \
+	  -exit -log $(or $(3),build/$(1))/$(2)_report.log flow/report.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(or $(3),build/$(1))/$(2)_report.log; exit 1; }
 endef
 
-# views LEVEL, one session for each corner
+# views LEVEL, one session for each corner, build folder if not the level's
 define views
-	$(foreach corner,SS TT FF,CORNER=$(corner) $(call place_and_route,$(1),views)
+	$(foreach corner,SS TT FF,CORNER=$(corner) $(call place_and_route,$(1),views,$(2))
 	)
 endef
 
-# draw LEVEL, STAGE, macro LEFs
+# draw LEVEL, STAGE, macro LEFs, build folder if not the level's
 define draw
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) IMAGE_LEFS="$(3)" \
-	$(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > build/$(1)/$(2)_image.log 2>&1 \
-	  || { tail -20 build/$(1)/$(2)_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_BUILD=$(or $(4),build/$(1)) STAGE=$(2) IMAGE_LEFS="$(3)" \
+	$(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > $(or $(4),build/$(1))/$(2)_image.log 2>&1 \
+	  || { tail -20 $(or $(4),build/$(1))/$(2)_image.log; exit 1; }
 endef
 
 # check_floorplan LEVEL, DEF, macro LEFs
@@ -93,9 +95,11 @@ define early_signoff
 	$(SIGNOFF) run $(2) -j $(THREADS) --early $(3) --out build/signoff_early_$(1)
 endef
 
-# stream LEVEL, macro LEFs, macro GDS, LEFs of the SRAMs (streamed as empty black boxes)
+# stream LEVEL, macro LEFs, macro GDS, LEFs of the SRAMs (streamed as empty black boxes), build folder if not the
+# level's
 define stream
-	$(KLAYOUT) -zz -r flow/gds.py -rd top=$(1) -rd def_file=build/$(1)/route.def -rd out_file=build/$(1)/$(1).gds \
+	$(KLAYOUT) -zz -r flow/gds.py -rd top=$(1) -rd def_file=$(or $(5),build/$(1))/route.def \
+	  -rd out_file=$(or $(5),build/$(1))/$(1).gds \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(3)" \
-	  -rd abstract_lefs="$(4)" > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+	  -rd abstract_lefs="$(4)" > $(or $(5),build/$(1))/gds.log 2>&1 || { tail -20 $(or $(5),build/$(1))/gds.log; exit 1; }
 endef
