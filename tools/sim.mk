@@ -1,10 +1,13 @@
 VERILATOR := verilator
-SIM_BUILD := build/sim
+SIM_BUILD ?= build/sim
+SIM_SOURCE ?= .
+SIM_DESIGN ?= designs/atb_top.json
 
-SIM_RTL = rtl/atb_pkg.sv $(filter-out rtl/atb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv)) \
+SIM_RTL = $(SIM_SOURCE)/rtl/atb_pkg.sv \
+  $(filter-out $(SIM_SOURCE)/rtl/atb_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)/rtl/*.sv))) $(sort $(wildcard models/*.sv)) \
   tb/cells/ICGx1_ASAP7_75t_L.v
-BENCH_FILES := tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv
-MODEL_FILES := tb/atb_model_pkg.sv tb/atb_model_test.sv
+BENCH_FILES = $(addprefix $(SIM_SOURCE)/,tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv)
+MODEL_FILES = $(addprefix $(SIM_SOURCE)/,tb/atb_model_pkg.sv tb/atb_model_test.sv)
 
 .PHONY: model-test bench-sim bench-verilator refusal-test survivors
 
@@ -28,8 +31,8 @@ model-test:
 # are read.
 bench-sim:
 	mkdir -p $(SIM_BUILD)/bench
-	printf '%s\n' $(SIM_RTL) $(BENCH_FILES) +incdir+tb > $(SIM_BUILD)/bench/bench.f
-	python3 -c 'import json; [print(run) for run in json.load(open("designs/atb_top.json"))["bench"]["plusargs"]]' \
+	printf '%s\n' $(SIM_RTL) $(BENCH_FILES) +incdir+$(SIM_SOURCE)/tb > $(SIM_BUILD)/bench/bench.f
+	python3 -c 'import json; [print(run) for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(SIM_BUILD)/bench/runs.txt
 	status=0; \
 	while read -r run; do \
@@ -46,10 +49,11 @@ bench-sim:
 # lane checks run here in its simulator instead.
 bench-verilator:
 	mkdir -p $(SIM_BUILD)/bench_verilator
-	python3 -c 'import json; [print(run) for run in json.load(open("designs/atb_top.json"))["bench"]["plusargs"]]' \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(SIM_BUILD)/bench_verilator/runs.txt
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module atb_tb -Itb \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module atb_tb \
+	  -I$(SIM_SOURCE)/tb \
 	  -Mdir $(SIM_BUILD)/bench_verilator/obj $(SIM_RTL) $(BENCH_FILES) > $(SIM_BUILD)/bench_verilator/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/bench_verilator/build.log; exit 1; }
 	status=0; \
@@ -64,10 +68,10 @@ bench-verilator:
 	done < $(SIM_BUILD)/bench_verilator/runs.txt; \
 	exit $$status
 
-# First beats refused exactly while their bank is held, with the stream control and status units alone.
+# The refusal cases, with the stream control and status units alone.
 refusal-test:
 	mkdir -p $(SIM_BUILD)/refusal
-	$(SIM) sim rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv --top refusal_tb --seed 1 \
+	$(SIM) sim $(addprefix $(SIM_SOURCE)/,rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv) --top refusal_tb --seed 1 \
 	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -E '^at |REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
 	grep '^REFUSAL PASS' $(SIM_BUILD)/refusal/sim.log
 
