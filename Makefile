@@ -12,7 +12,9 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
-	top-cts top-grt top-route top-gds top top-views handoff test signoff function-tile function-top signoff-tile signoff-top \
+	top-cts top-grt top-route top-gds top top-views eco eco-views eco-flat-timing eco-check-slvt \
+	eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation signoff-eco handoff test signoff function-tile function-top function-eco eco-bench-sim eco-bench-verilator \
+	eco-refusal-test signoff-tile signoff-top \
 	adder-proof
 
 all: tile top
@@ -162,6 +164,92 @@ $(TOP)/atb_top_full.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_t
 $(TOP)/atb_top.lef: $(TOP)/atb_top_full.lef $(TOP)/route.odb flow/abstract.py
 	$(PYTHON) flow/abstract.py $(TOP)/atb_top_full.lef $(TOP)/route.def $(TECH_LEF) $@
 
+# ECO OF THE RELEASED TOP
+# The released RTL and testbench stay as they are. The change is a set of patches, applied to a copy of both, and
+# the released top's routed database takes on the resynthesized cones of the registers that it changes.
+ECO := build/atb_top_eco
+ECO_SOURCE := build/eco_source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_LIBERTY := $(SYNTH_LIBS) $(SRAM_LIBS) $(TILE)/atb_tile_ss.lib
+
+# The ready output keeps its released gates from the stream inputs, whose path has 213 ps. Only the nets that
+# enter them from the registers are replaced, so that path gets no deeper.
+ECO_KEPT_PORTS := te_req_ready
+
+$(ECO_SOURCE)/source.stamp: always
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCHES)
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/source.stamp
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+ECO_SYNTH_MARGIN := 0
+
+$(ECO)/synth.stamp: $(ECO_SOURCE)/patched $(TILE_VIEWS) always
+	@scripts/stamp.sh $@ $(ECO_TOP_RTL) constraints/atb_top.sdc $(SYNTH_INPUTS) $(TILE)/atb_tile_ss.lib \
+	  $(TILE)/atb_tile.lef margin=$(ECO_SYNTH_MARGIN)
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	$(call synthesize,atb_top,$(ECO_TOP_RTL),$(TILE)/atb_tile_ss.lib $(SRAM_LIBS),$(TOP_MACRO_LEFS),$(ECO_SYNTH_MARGIN),$(ECO))
+
+$(ECO)/patch.stamp: $(ECO)/synth.v $(TOP)/route.odb always
+	@scripts/stamp.sh $@ $(ECO)/synth.v $(TOP)/route.odb $(TOP)/route.v scripts/eco_cones.py kept=$(ECO_KEPT_PORTS) \
+	  constraints/atb_top.sdc \
+	  $(PNR_INPUTS) flow/eco.tcl flow/atb_top/eco.tcl flow/atb_top/setup.tcl $(TILE_VIEWS)
+
+$(ECO)/patch.odb: $(ECO)/patch.stamp
+	$(PYTHON) scripts/eco_cones.py $(foreach port,$(ECO_KEPT_PORTS),--keep $(port)) $(TOP)/route.v $(ECO)/synth.v \
+	  $(ECO)/eco_patch.tcl $(ECO)/eco_plan.txt $(ECO_LIBERTY)
+	$(call place_and_route,atb_top,eco,$(ECO))
+
+$(ECO)/route.stamp: $(ECO)/patch.odb always
+	@scripts/stamp.sh $@ $(ECO)/patch.odb $(ECO)/patch.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/eco_repair.tcl \
+	  flow/atb_top/eco.tcl flow/atb_top/setup.tcl flow/report.tcl flow/image.tcl $(TILE_VIEWS)
+
+$(ECO)/route.odb: $(ECO)/route.stamp
+	$(call place_and_route,atb_top,eco_repair,$(ECO))
+	$(call report,atb_top,route,$(ECO))
+	$(call draw,atb_top,route,$(TOP_MACRO_LEFS),$(ECO))
+
+$(ECO)/gds.stamp: $(ECO)/route.odb $(TILE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(ECO)/route.def $(TILE)/atb_tile.gds $(TOP_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(ECO)/atb_top.gds: $(ECO)/gds.stamp
+	$(call stream,atb_top,$(TOP_MACRO_LEFS),$(TILE)/atb_tile.gds,$(SRAM_LEFS),$(ECO))
+
+$(ECO)/views.stamp: $(ECO)/route.odb always
+	@scripts/stamp.sh $@ $(ECO)/route.odb $(ECO)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/views.tcl \
+	  flow/atb_top/setup.tcl $(TILE_VIEWS)
+
+$(ECO)/atb_top_full.lef $(ECO)/atb_top_ss.lib $(ECO)/atb_top_tt.lib $(ECO)/atb_top_ff.lib &: $(ECO)/views.stamp
+	$(call views,atb_top,$(ECO))
+	mv $(ECO)/atb_top.lef $(ECO)/atb_top_full.lef
+
+# The abstract of the changed top must be the released one: the change moves no pin and reserves no other track.
+$(ECO)/atb_top.lef: $(ECO)/atb_top_full.lef $(ECO)/route.odb $(TOP)/atb_top.lef flow/abstract.py
+	$(PYTHON) flow/abstract.py $(ECO)/atb_top_full.lef $(ECO)/route.def $(TECH_LEF) $@
+	cmp $@ $(TOP)/atb_top.lef || { echo "the abstract of the changed top differs from the released one"; exit 1; }
+
+eco: $(ECO)/atb_top.gds
+eco-views: $(ECO)/atb_top.lef
+
+# The project's checks on the changed top, each in a folder of its own. They read the layouts as they stand.
+ECO_CHECKS := build/checks_eco
+ECO_CHECK_FLAGS := CHECKS=$(ECO_CHECKS) TOP_BUILD=$(ECO) CHECK_SOURCE=$(ECO_SOURCE)
+
+eco-flat-timing eco-check-slvt eco-scan-shift eco-reset-x: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_FLAGS)
+
+eco-check-floorplan:
+	$(call check_floorplan,atb_top,$(ECO)/route.def,$(TOP_MACRO_LEFS))
+
+eco-check-reservation:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(ECO)/route.def \
+	  RESERVATION_GDS=$(ECO)/atb_top.gds RESERVATION_LEF=$(ECO)/atb_top.lef
+
 # HAND-OFF
 HANDOFF := build/handoff
 
@@ -186,9 +274,13 @@ endef
 
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
-handoff: tile top top-views check-slvt
+handoff: tile top top-views eco eco-views check-slvt eco-check-slvt
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
+	done
+	@for layout in $(TILE)/route.odb $(ECO)/route.odb; do \
+	  [ $(ECO_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "the changed top's loop report is older than $$layout: make eco-flat-timing"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	$(call handoff_level,atb_tile)
@@ -197,6 +289,17 @@ handoff: tile top top-views check-slvt
 	cp build/checks/loop_report.rpt build/checks/slvt.rpt $(HANDOFF)
 	$(call scan_chain_list,atb_tile)
 	$(call scan_chain_list,atb_top)
+	mkdir -p $(HANDOFF)/atb_top_eco
+	cp $(ECO)/atb_top.gds $(ECO)/atb_top.lef $(ECO)/atb_top_ss.lib $(ECO)/atb_top_tt.lib $(ECO)/atb_top_ff.lib \
+	  $(HANDOFF)/atb_top_eco
+	cmp $(HANDOFF)/atb_top_eco/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(ECO)/route.v $(HANDOFF)/atb_top_eco/atb_top.v
+	cp $(ECO)/route.spef $(HANDOFF)/atb_top_eco/atb_top.spef
+	$(PYTHON) scripts/mode_sdc.py constraints/atb_top.sdc func $(ECO)/port_reference.txt \
+	  $(HANDOFF)/atb_top_eco/atb_top_func.sdc
+	$(PYTHON) scripts/mode_sdc.py constraints/atb_top.sdc shift $(ECO)/port_reference.txt \
+	  $(HANDOFF)/atb_top_eco/atb_top_shift.sdc
+	cp $(ECO_CHECKS)/loop_report.rpt $(ECO_CHECKS)/slvt.rpt $(HANDOFF)/atb_top_eco
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -231,11 +334,13 @@ include tools/checks.mk
 include tools/dropin.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-TEST_TARGETS := model-test function-tile function-top bench-sim bench-verilator refusal-test adder-proof survivors \
+TEST_TARGETS := model-test function-tile function-top function-eco bench-sim bench-verilator refusal-test \
+  eco-bench-sim eco-bench-verilator eco-refusal-test adder-proof survivors \
   tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views flat-timing check-slvt handoff signoff-tile signoff-top check-floorplan \
-  check-reservation scan-shift reset-x
+SIGNOFF_TARGETS := top-views eco eco-views flat-timing check-slvt eco-flat-timing eco-check-slvt handoff signoff-tile \
+  signoff-top signoff-eco check-floorplan check-reservation scan-shift reset-x eco-check-floorplan \
+  eco-check-reservation eco-scan-shift eco-reset-x
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
@@ -255,6 +360,15 @@ function-tile:
 function-top:
 	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top
 
+# The changed top's testbench and RTL, patched copies of the released ones
+function-eco: $(ECO_SOURCE)/patched
+	$(SIGNOFF) run signoff/atb_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_eco
+
+ECO_SIM_FLAGS := SIM_SOURCE=$(ECO_SOURCE) SIM_DESIGN=designs/atb_top_eco.json SIM_BUILD=build/sim_eco
+
+eco-bench-sim eco-bench-verilator eco-refusal-test: eco-%: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory $* $(ECO_SIM_FLAGS)
+
 # SIGNOFF_FLAGS="--release --record" makes the run a release and renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -263,6 +377,9 @@ signoff-tile: tile
 
 signoff-top: top
 	$(SIGNOFF) run signoff/atb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco eco-views
+	$(SIGNOFF) run signoff/atb_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)

@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set stage $::env(STAGE)
+set out [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {L SL R} {
@@ -9,16 +10,16 @@ foreach flavor {L SL R} {
 foreach lef [split $::env(IMAGE_LEFS)] {
   read_lef $lef
 }
-read_def build/$level/$stage.def
+read_def $out/$stage.def
 
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Pins false} build/$level/$stage.png
+  -display_option {Misc/Instances/Pins false} $out/$stage.png
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Pins false} build/$level/${stage}_small.png
+  -display_option {Misc/Instances/Pins false} $out/${stage}_small.png
 
 # CLOCK TREE
 if {$stage ni {floorplan place}} {
   save_image -width 1600 -display_option {Nets/* false} -display_option {Nets/Clock true} \
     -display_option {Instances/* false} -display_option {{Instances/StdCells/Clock tree/*} true} \
-    -display_option {Instances/Macro true} build/$level/${stage}_clock.png
+    -display_option {Instances/Macro true} $out/${stage}_clock.png
 }

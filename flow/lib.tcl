@@ -1,6 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
-set out build/$level
+set out [expr {[info exists ::env(LEVEL_BUILD)] ? $::env(LEVEL_BUILD) : "build/$level"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # LIBRARIES

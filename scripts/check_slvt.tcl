@@ -1,5 +1,5 @@
 set limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 28.0}]
-set report_file build/checks/slvt.rpt
+set report_file [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]/slvt.rpt
 set failures 0
 set lines {}
 

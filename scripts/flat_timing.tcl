@@ -3,9 +3,10 @@ source flow/lib.tcl
 set corner_name [string tolower $corner]
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
 set loop_margin [expr {[info exists ::env(LOOP_MARGIN)] ? $::env(LOOP_MARGIN) : 40.0}]
-set checks build/checks
-set top_netlist build/atb_top/route.v
-set top_parasitics build/atb_top/route.spef
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/atb_top"}]
+set top_netlist $top_build/route.v
+set top_parasitics $top_build/route.spef
 set tile_netlist build/atb_tile/route.v
 set tile_parasitics build/atb_tile/route.spef
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}

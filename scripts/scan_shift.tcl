@@ -1,8 +1,10 @@
 source flow/lib.tcl
 
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/$level/route.v"}]
-set checks build/checks/scan_$level
-set tile_chains build/checks/scan_atb_tile/chains.txt
+set build [expr {$level eq "atb_top" && [info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$level"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/route.v"}]
+set check_root [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]
+set checks $check_root/scan_$level
+set tile_chains $check_root/scan_atb_tile/chains.txt
 file mkdir $checks
 file delete $checks/chains.txt $checks/expected.hex
 set failures 0
@@ -24,8 +26,8 @@ foreach line $lines {
     dict set nets $net 1
   }
 }
-file mkdir build/checks/sim
-set copy [open build/checks/sim/$level.v w]
+file mkdir $check_root/sim
+set copy [open $check_root/sim/$level.v w]
 foreach line $lines {
   if {[regexp {^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s+\(\);$} $line]} continue
   if {[regexp -indices {^\s*\S+_ASAP7_75t_\w+\s+(\S+)\s+\(} $line -> name]
