@@ -59,15 +59,9 @@
       "+test=malformed",
       "+test=errors",
       "+test=late_table",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=cut_wait",
-      "+test=cut_block",
-      "+test=cut_table",
-      "+test=cut_reset",
-      "+test=random +seed=8 +cuts=30",
-      "+test=random +seed=9 +cuts=30"
+      "+test=cut",
+      "+test=random +seed=1 +seeds=3",
+      "+test=random +seed=8 +seeds=2 +cuts=30"
     ]
   },
   "spec": "doc/interface.rst",

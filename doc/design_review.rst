@@ -135,3 +135,85 @@ made yet is marked not yet run.
        ``frame_error``. Stream beats are not accumulated until a first beat arrives.
      - ``test=reset`` (the case above, with both ports offering in the first cycle after reset),
        ``test=malformed``, ``test=errors``
+
+Release 1.1
+-----------
+
+The change for release 1.1 was reviewed in two steps. A first proposal, a software request that returned a bank
+to held after a lost block-last pass, was reviewed against the release 1.0 interface specification and RTL and
+dropped (E1 to E4). The rule that replaced it, a first beat that finds a pass open cuts that pass, was then
+written into the interface specification and reviewed against the release 1.0 RTL and the planned patch before the
+patch was made (C1 to C4). The runs named below are those of the changed top's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1 A bank release cannot pass a read already waiting
+     - Block k runs on bank 0 with ``BANK_READ_CLEAR 0`` queued while the bank fills. Block k+1's first beat
+       (bank 1) arrives before the last beat of block k's block-last pass. That pass is lost, bank 0 stays
+       filling, the read waits for ever, and every request behind it, a release request too, waits with it.
+       Drains then wait for their slots and the stream stops. Only a reset recovers.
+     - serious
+     - No software request. A first beat that finds a pass open cuts that pass, which drains as an overrun does
+       and holds its bank if it carried ``te_req_block_last``.
+     - ``test=cut`` (this sequence, seen failing on release 1.0)
+   * - E2 The status word cannot tell a lost block-last pass from a lost ordinary one
+     - Pass 1 of block k is lost when pass 2 starts on bank 0. The status word equals that of a lost block-last
+       pass, so a release then makes bank 0 held, refuses pass 3, and pass 3 lands alone in the cleared bank as
+       the next block's result.
+     - serious
+     - As E1. The hardware acts on the lost pass's own flags.
+     - ``test=cut`` (an ordinary pass cut mid-block, the block's sums checked)
+   * - E3 A lost pass leaves its table slot loaded (also in release 1.0)
+     - Slot 3 is loaded for block k's pass 3, which is lost. No drain clears the flag, so block k+1's pass 3
+       rotates with block k's angles, the waiting ``TABLE_WRITE 3`` loads one block late, and every later pass on
+       slot 3 is one load behind until a reset. A short block with no pass on slot 3 leaves the table write
+       waiting for ever.
+     - serious
+     - As E1. The cut pass drains and uses its slot's load like any other pass.
+     - ``test=cut`` (a cut pass followed by two blocks, every partial sum checked, and a table write to the cut
+       pass's slot queued ahead of a block without that slot)
+   * - E4 A refusal cannot start in the cycle a fabric header is accepted
+     - The header reaches the decoder one edge later, so a first beat in the same cycle that names the bank is
+       taken. Meeting that would need a path from ``fab_in_*`` to ``te_req_ready`` with 33 ps of budget.
+     - minor
+     - Void, since the request was dropped. The new refusal of a first beat that finds a pass open is formed from
+       registers ahead of the bank select, so the path from the stream inputs to ``te_req_ready`` gets no deeper.
+     - Flat timing of ``te_req_ready`` before and after the change (runs release-3 and eco-1)
+   * - C1 A pass that is cut and started again hangs the stream or corrupts its bank
+     - Pass P (pair 0, bank 0, block-last) takes 10 beats, and its first beat is offered again. The cut drains P
+       and uses slot 0's load, so the restarted pass waits for a second load that software has no reason to
+       send, and the next last beat is refused for ever. With a second load sent, P's drain makes bank 0 held
+       while the restarted pass is open on it, a queued read returns the block without it, and its sums land in
+       the cleared bank.
+     - serious
+     - A first beat is also refused while a block-last pass on its bank is closed and not yet drained (case 4 of
+       Refusal), so the restarted pass waits until the bank is held and cleared. The interface specification
+       states that every cut uses the cut pass's table load and that software redoes the block.
+     - ``test=cut`` (a restart of a cut block-last pass on its own bank and slot, and a first beat on the bank of
+       a block-last pass just closed by its last beat)
+   * - C2 The release 1.0 testbench and refusal test fail on the change
+     - The refusal test drives a first beat on every beat, so with the change the second one cuts the pass and
+       the drain never ends. ``test=errors`` expects the lost pass of release 1.0.
+     - serious
+     - The testbench's model has refusal case 6 and the cut, the errors test cuts passes and loads the used slots
+       again, and the refusal test is written from the Refusal cases with random stimulus.
+     - ``make refusal-test``, ``test=errors``
+   * - C3 A refused offer changes state
+     - A first beat offered in the cycle in which the drain ends, and then withdrawn, has still cut the pass.
+       In release 1.0 no refused offer changed any state.
+     - minor
+     - The interface specification states that the cut is made on the offer.
+     - ``test=cut`` (a first beat withdrawn while it waits, with a status read showing no cut)
+   * - C4 Documents left stale
+     - The Refusal section, the meaning of ``pass_unclosed``, the drain rules and the specification's summary
+       spoke only of the release 1.0 rules.
+     - minor
+     - All four now describe the cut.
+     - Not a test: the interface specification and the specification as they stand

@@ -49,6 +49,25 @@ hold check at SS only where ``SIGNOFF_CORNER`` is set to ``SS``.
 Every timing figure that passes through an SRAM rests on its typical-only view, scaled by the kit's own corner
 spread (specification, Memories), and is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change to the stream control: a first beat that finds a pass open cuts that
+pass, which then drains as an overrun does (interface specification, Errors). It is built as a functional ECO of
+release 1.0's routed top, so the tiles, the SRAMs, the clock tree, every pin and every placed cell of the release
+stay where they were. ``make handoff`` puts its views in ``build/handoff/atb_top_eco``.
+
+- Pins and abstract. No pin is added, moved or changed, and the LEF is byte for byte release 1.0's (the build
+  compares them). The core floorplan needs no change.
+- Behaviour at the ports. ``te_req_ready`` has one more refusal case: a first beat is refused while a pass is
+  open (case 6), and also while a block-last pass on its bank is closed and not yet drained (case 4). A stream in
+  which every pass ends with a last beat and banks alternate by key block sees neither, so the sustained rate is
+  unchanged. ``pass_unclosed`` now means that a pass was cut, and software redoes that block without a reset.
+- Timing. The path from ``te_req_last``, ``te_req_first`` and ``te_req_bank`` to ``te_req_ready`` keeps its
+  released gates and its 213 ps budget. The GDS, netlist, SPEF and Liberty are new, so the chip reads the new
+  timing views and parasitics. The SDC files are the same constraints with the reference pin of the changed
+  layout.
+
 Outline and pins
 ----------------
 

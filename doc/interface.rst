@@ -128,16 +128,19 @@ Refusal
 #. from the header of a row write until that write is done (see Row writes);
 #. for a beat with ``te_req_last`` set, while the drain of the previous pass is not finished, or while a beat with
    ``te_req_last`` is still in the pipeline ahead of its copy into the drain registers;
-#. for a beat with ``te_req_first`` set, while its bank ``te_req_bank`` is held (see Partial-sum banks);
-#. for a beat that would be the 257th of a pass (see Errors), while the drain of the previous pass is not finished.
+#. for a beat with ``te_req_first`` set, while its bank ``te_req_bank`` is held, or while a pass with
+   ``te_req_block_last`` on that bank is closed and its drain is not done (see Partial-sum banks);
+#. for a beat that would be the 257th of a pass (see Errors), while the drain of the previous pass is not finished;
+#. for a beat with ``te_req_first`` set, while a pass is open (see Errors, Unclosed pass).
 
-Cases 3 to 5 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
+Cases 3 to 6 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
 few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
-213 ps. All other causes come from registers. When the pass's table slot is loaded, its drain is done 153 cycles
-after the closing beat was accepted, so passes of 154 beats or more never meet case 3.
+213 ps. Case 6 joins case 4 ahead of the bank select, so it adds no gate to that path. All other causes come from
+registers. When the pass's table slot is loaded, its drain is done 153 cycles after the pass was closed, so passes
+of 154 beats or more never meet case 3. A stream in which every pass ends with a last beat never meets case 6.
 
-A beat without ``te_req_first`` while no pass is open (after reset, after a last beat and after an overrun) is
-accepted and returns dS, but is not accumulated. The next beat with ``te_req_first`` starts a pass.
+A beat without ``te_req_first`` while no pass is open (after reset, after a last beat, after an overrun and after
+a cut) is accepted and returns dS, but is not accumulated. The next beat with ``te_req_first`` starts a pass.
 
 Fabric port
 -----------
@@ -273,7 +276,7 @@ Each bank is in one of three states:
    * - filling
      - 1
      - a first beat names a clear bank
-     - further passes; reads and clears wait
+     - further passes until a pass with ``te_req_block_last`` on it is closed; reads and clears wait
    * - held
      - 2
      - the drain of a pass with ``te_req_block_last`` is done; also after reset
@@ -304,9 +307,9 @@ read starts, after any wait.
 Drain against the next pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass's lanes are copied into drain registers after its last beat. The next pass's last beat is refused until
-that drain is done (case 3 of Refusal), so drains never overlap and passes that add into the same entries are
-added in pass order.
+A pass's lanes are copied into drain registers after its last beat, after an overrun or after a cut. The next
+pass's last beat is refused until that drain is done (case 3 of Refusal), and so are an overrun and a cut, so
+drains never overlap and passes that add into the same entries are added in pass order.
 
 Status word
 -----------
@@ -331,7 +334,7 @@ Status word
      - sticky: a pass went past 256 beats
    * - 4
      - ``pass_unclosed``
-     - sticky: a first beat arrived while a pass was open
+     - sticky: a first beat cut an open pass (see Errors)
    * - 5
      - ``frame_error``
      - sticky: a malformed fabric packet or a dropped beat
@@ -360,9 +363,17 @@ Errors
 - Overrun. A beat without ``te_req_first`` that arrives after 256 beats of its pass closes the pass instead of
   being accumulated: the 256 beats are drained as if it had been the last one. It sets ``pass_overrun``, and the
   stream discards until the next first beat.
-- Unclosed pass. A first beat while a pass is open (no last beat yet) starts the new pass and sets
-  ``pass_unclosed``. The open pass is lost and is not drained. If it carried ``te_req_block_last``, its bank stays
-  filling until another such pass on that bank drains, or until a reset.
+- Unclosed pass. A first beat offered while a pass is open (no last beat yet) cuts that pass. The cut is made in
+  the first cycle in which such a beat is offered, the drain of the previous pass is done and neither case 1 nor
+  case 2 of Refusal applies. It closes the open pass as an overrun does: the beats taken so far are drained,
+  rotated and added into the pass's bank at its key slots, the drain waits for and uses the pass's table load,
+  and the bank becomes held after that drain if the pass carried ``te_req_block_last``. The cut sets
+  ``pass_unclosed``. The first beat is refused in that cycle (case 6) and is taken from the next cycle on unless
+  another case applies. The cut is made on the offer, so it stands even if the beat is then withdrawn.
+
+  The cut pass's sums are incomplete, so software redoes its block. The bank can be read or cleared once it is
+  held, and every pass of the block needs a table load again, since the cut used the first one. A pass started on
+  the bank of a cut block-last pass waits until that bank is held and cleared (case 4).
 - Arithmetic specials set the status bits above and propagate as the arithmetic notes define.
 
 Reset

@@ -55,8 +55,9 @@ the tensor engine sweeps key blocks, and the two partial-sum banks alternate by 
 
 Three pieces of state order the stream against the drain and the fabric. Each bank is clear, filling or held.
 Each table slot has a loaded flag. At most one drain is in progress. The rules that join them are in the interface
-specification (Shared resources). In short, a first beat is refused on a held bank, a read or clear of a filling
-bank waits, a table load serves exactly one pass, and a last beat is refused until the previous drain is done.
+specification (Shared resources). In short, a first beat is refused on a held bank and while a pass is open, a
+read or clear of a filling bank waits, a table load serves exactly one pass, and a last beat is refused until the
+previous drain is done. A first beat that finds a pass open cuts that pass, which then drains as an overrun does.
 
 Units and pipeline
 ------------------
@@ -148,9 +149,16 @@ Refusal
 
 ``te_req_ready`` is low only in the cases listed in the interface specification (Refusal). Two of them depend on
 the offered beat itself. A last beat is refused while the previous drain is not done or another last beat is
-still on its way to the copy, and a first beat is refused when it names a held bank. These cases give
-``te_req_ready`` a combinational path from ``te_req_last``, ``te_req_first`` and ``te_req_bank``, which is
-budgeted below.
+still on its way to the copy. A first beat is refused when it names a held bank or a bank whose block-last pass
+is closed and not yet drained, and while a pass is open. These cases give ``te_req_ready`` a combinational path
+from ``te_req_last``, ``te_req_first`` and ``te_req_bank``, which is budgeted below. The open pass and the closing
+bank are registers, and they join the held flags ahead of the bank select, so the path is as deep as with the
+held flags alone.
+
+A first beat that is offered while a pass is open cuts that pass once the drain is free. The stream control then
+sends a close down the pipeline without a beat, as it does for an overrun, so the lanes copy what they hold and
+the pass drains into its bank with its table load. The first beat is refused in the cycle of the cut and taken
+in the next one.
 
 Memories
 --------

@@ -225,7 +225,80 @@ diff -ruN a/tb/atb_tb.sv b/tb/atb_tb.sv
      if (te_busy) begin
        te_req_row = te_current.beat.row;
        te_req_pair = te_current.beat.pair;
-@@ -1171,6 +1231,14 @@
+@@ -1140,6 +1200,72 @@
+     wait_fabric(20000, what);
+   endtask
+ 
++  // PARTS OF A RUN
++  // A run may hold several tests. Each after the first starts from a reset as long as the power-on reset, with the
++  // stimulus settings and generator as at the start of a run, so that it drives what it would in a run of its own.
++  // The generator is started anew after the reset and brought to the draws that the run had made by its first
++  // test, which differ between simulators that do and do not see a clock edge at time 0. Each part reports its own
++  // counts, its starting reset included.
++  typedef struct packed {
++    int beats;
++    int ds;
++    int responses;
++    int entries;
++    int unknown;
++    int fields;
++    int open;
++    int refusals;
++    int passes;
++    int cuts;
++    int resets;
++  } run_counts_t;
++
++  run_counts_t part_start;
++  int          start_draws;
++
++  function automatic void start_counts();
++    part_start.beats = te_accepted;
++    part_start.ds = ds_checked;
++    part_start.responses = responses;
++    part_start.entries = entries_checked;
++    part_start.unknown = entries_unknown;
++    part_start.fields = status_fields_checked;
++    part_start.open = status_fields_open;
++    part_start.refusals = refusals;
++    part_start.passes = closes;
++    part_start.cuts = cuts;
++    part_start.resets = resets - 1;
++  endfunction
++
++  function automatic void report_counts(input string name, input run_counts_t start);
++    $display("%s: %0d beats, %0d dS checked, %0d responses, %0d partial sums checked (%0d unknown)", name,
++             te_accepted - start.beats, ds_checked - start.ds, responses - start.responses,
++             entries_checked - start.entries, entries_unknown - start.unknown);
++    $display("%s: %0d status fields checked (%0d open), %0d refusals, %0d passes (%0d cut), %0d resets", name,
++             status_fields_checked - start.fields, status_fields_open - start.open, refusals - start.refusals,
++             closes - start.passes, cuts - start.cuts, resets - start.resets);
++  endfunction
++
++  task automatic end_part(input string name);
++    wait_quiet(50000, {"the end of ", name});
++    wait_cycles(20);
++    report_counts(name, part_start);
++  endtask
++
++  task automatic next_part(input string name, input int part_seed);
++    end_part(name);
++
++    // run start
++    traffic = new(source);
++    fab_out_ready_percent = 100;
++    garbage = 1'b1;
++    apply_reset(16);
++    wait_cycles(3);
++    source.start(part_seed);
++    while (source.draws < start_draws) void'(source.next32());
++    start_counts();
++  endtask
++
+   `include "atb_tb_tests.sv"
+ 
+   // RUN
+@@ -1171,6 +1297,14 @@
      garbage = 1'b1;
      te_accepted = 0;
      te_offered_since = -1;
@@ -240,28 +313,61 @@ diff -ruN a/tb/atb_tb.sv b/tb/atb_tb.sv
      drain_cycles_max = 0;
      late_drain_cycles_max = 0;
      late_load_time = -1;
-@@ -1232,6 +1300,10 @@
+@@ -1220,6 +1354,8 @@
+     repeat (16) tick();
+     rst_n = 1'b1;
+     repeat (4) tick();
++    start_draws = source.draws;
++    start_counts();
+ 
+     case (test_name)
+       "workload": test_workload();
+@@ -1231,17 +1367,19 @@
+       "malformed": test_malformed();
        "errors": test_errors();
        "late_table": test_late_table();
-       "random": test_random();
+-      "random": test_random();
++      "random": test_random_seeds();
 +      "cut_wait": test_cut_wait();
 +      "cut_block": test_cut_block();
 +      "cut_table": test_cut_table();
 +      "cut_reset": test_cut_reset();
++      "cut": test_cut();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1240,8 +1312,8 @@
+     wait_quiet(50000, "the end of the run");
+     wait_cycles(20);
      if (ds_queue.size() != 0) fail("dS still due at the end of the run");
-     $display("%s: %0d beats, %0d dS checked, %0d responses, %0d partial sums checked (%0d unknown)", test_name,
-              te_accepted, ds_checked, responses, entries_checked, entries_unknown);
+-    $display("%s: %0d beats, %0d dS checked, %0d responses, %0d partial sums checked (%0d unknown)", test_name,
+-             te_accepted, ds_checked, responses, entries_checked, entries_unknown);
 -    $display("%s: %0d status fields checked (%0d open), %0d refusals, %0d passes, %0d resets", test_name,
 -             status_fields_checked, status_fields_open, refusals, closes, resets);
-+    $display("%s: %0d status fields checked (%0d open), %0d refusals, %0d passes (%0d cut), %0d resets", test_name,
-+             status_fields_checked, status_fields_open, refusals, closes, cuts, resets);
++    report_counts(test_name, '0);
      $display("FIGURE ds_latency_cycles %0d", ds_latency_max);
      finish_run();
    end
+diff -ruN a/tb/atb_tb_pkg.sv b/tb/atb_tb_pkg.sv
+--- a/tb/atb_tb_pkg.sv
++++ b/tb/atb_tb_pkg.sv
+@@ -142,14 +142,17 @@
+   class random_source;
+     logic [63:0] state;
+     int          special_percent;             // share of special operands in generated data
++    int          draws;                       // values drawn since the start
+ 
+     function void start(input int seed);
+       state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+       special_percent = 0;
++      draws = 0;
+       void'(next32());
+     endfunction
+ 
+     function logic [31:0] next32();
++      draws++;
+       state ^= state << 13;
+       state ^= state >> 7;
+       state ^= state << 17;
 diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 --- a/tb/atb_tb_tests.sv
 +++ b/tb/atb_tb_tests.sv
@@ -374,10 +480,24 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
                    source.chance(30) ? source.range(1, 200) : 0);
          traffic.send_table(pair);
          if (source.chance(25)) traffic.send_row(source.below(64));
-@@ -732,3 +741,351 @@
+@@ -732,3 +741,385 @@
      wait_stream(30000, "random traffic");
      check_quiet_status("random traffic");
    endtask
++
++  // With +seeds=N, the random runs of N seeds from seed on, each as a part of its own
++  task automatic test_random_seeds();
++    int count;
++
++    if (!$value$plusargs("seeds=%d", count)) count = 1;
++    test_random();
++    for (int i = 1; i < count; i++) begin
++      next_part($sformatf("random seed=%0d", seed), seed + 1);
++      seed++;
++      test_random();
++    end
++    if (count > 1) end_part($sformatf("random seed=%0d", seed));
++  endtask
 +
 +  // CUT PASSES
 +  // The count-th beat must be taken at cycle at, where that is given, and refused in every cycle from its first
@@ -503,6 +623,7 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +    int offered;
 +
 +    set_up(64);
++    cuts_before = cuts;
 +
 +    // block k on bank 0 with a read-clear queued while it fills, an ordinary pass cut mid-block and the
 +    // block-last pass cut by the first beat of block k+1 on bank 1, whose tables wait behind the read
@@ -521,7 +642,7 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +    expect_model(F_PASS_UNCLOSED, 1, "a block whose last pass is cut");
 +    expect_model(F_BANK0, BANK_CLEAR_STATE, "a block whose last pass is cut");
 +    expect_model(F_BANK1, BANK_CLEAR_STATE, "a block whose last pass is cut");
-+    if (cuts != 2) fail($sformatf("bench: %0d cuts in block k, expected 2", cuts));
++    if (cuts != cuts_before + 2) fail($sformatf("bench: %0d cuts in block k, expected 2", cuts - cuts_before));
 +
 +    // block-last pass on bank 0 cut by a first beat on bank 1, then a read of bank 0 sent after the cut
 +    traffic.status_clear(16'h0010);
@@ -613,7 +734,10 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +  // CUT PASSES AGAINST THE TABLE SLOTS
 +  // Every load has angles of its own, so a drain that took the angles of another load shows in the sums.
 +  task automatic test_cut_table();
++    int cuts_before;
++
 +    set_up(64);
++    cuts_before = cuts;
 +
 +    // slot 1 loaded for a pass that is cut, the next loads of every slot queued in block order, and two more
 +    // blocks, each read back in full
@@ -630,7 +754,7 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +    traffic.bank_read_clear(0);
 +    check_quiet_status("blocks after a cut pass");
 +    expect_model(F_PASS_UNCLOSED, 1, "blocks after a cut pass");
-+    if (cuts != 1) fail($sformatf("bench: %0d cuts, expected 1", cuts));
++    if (cuts != cuts_before + 1) fail($sformatf("bench: %0d cuts, expected 1", cuts - cuts_before));
 +
 +    // the cut pass's slot gets no pass in the next block, so only the cut's drain frees it for the table write
 +    // queued ahead of that block's own loads
@@ -674,8 +798,10 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +    int delays [5] = '{0, 1, 6, 12, 80};
 +    int reset_at;
 +    int base;
++    int cuts_before;
 +
 +    set_up(32);
++    cuts_before = cuts;
 +
 +    // a pass open at a reset, and first beats offered from the end of the reset on. The reset discarded the pass,
 +    // so the first of them cuts nothing and is taken once bank 1 is clear, and the second cuts its one-beat pass
@@ -697,7 +823,9 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +    expect_take(base + 2, -1, 1, "the first beat after a one-beat pass");
 +    expect_cut_at(te_taken_cycle - 1, "the first beat after a one-beat pass");
 +    if (te_taken_offered != te_taken_cycle - 1) fail("the first beat after a one-beat pass was not offered at once");
-+    if (cuts != 1) fail($sformatf("bench: %0d cuts after a reset in an open pass, expected 1", cuts));
++    if (cuts != cuts_before + 1) begin
++      fail($sformatf("bench: %0d cuts after a reset in an open pass, expected 1", cuts - cuts_before));
++    end
 +    traffic.bank_read_clear(0);
 +    traffic.bank_read_clear(1);
 +    check_quiet_status("a cut of the first pass after a reset");
@@ -725,6 +853,18 @@ diff -ruN a/tb/atb_tb_tests.sv b/tb/atb_tb_tests.sv
 +      expect_cut_at(reset_at - delays[i], $sformatf("a reset %0d cycles after a cut", delays[i]));
 +      recover_after_reset(i % 4, $sformatf("a reset %0d cycles after a cut", delays[i]));
 +    end
++  endtask
++
++  // ALL CUT TESTS
++  task automatic test_cut();
++    test_cut_wait();
++    next_part("cut_wait", seed);
++    test_cut_block();
++    next_part("cut_block", seed);
++    test_cut_table();
++    next_part("cut_table", seed);
++    test_cut_reset();
++    end_part("cut_reset");
 +  endtask
 diff -ruN a/tb/refusal_tb.sv b/tb/refusal_tb.sv
 --- a/tb/refusal_tb.sv

@@ -2,7 +2,8 @@ straps-1: the top's M7 straps moved onto their tracks
 =====================================================
 
 ``make top top-views THREADS=4``, then ``make flat-timing``, ``make check-slvt`` and ``make check-reservation``, in
-``/var/cache/atb-h_handoff``, from the route-3 layout with one change to the top's floorplan.
+the repository's ``build/`` folder of a separate checkout, from the route-3 layout with one change to the top's
+floorplan.
 
 Cause
 -----
