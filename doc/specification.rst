@@ -808,3 +808,24 @@ The specification's outline goals hold both: the tile at most 4,400 um2 (58% uti
 and the top at most 77,500 um2 (four columns with channels of at most 12 um, two tile rows and the spine). The
 tile's 93.4 x 46.7 um is 4,364 um2 and the top's 406.9 x 187.7 um is 76,363 um2.
 
+
+Release 1.1
+-----------
+
+Release 1.1 changes the stream control alone: a first beat that finds a pass open cuts that pass (interface
+specification, Errors). Release 1.0's RTL and testbench stay as they are, so that make rebuilds its layout, and
+the change is a pair of patches in ``eco/`` that make applies to a copy of both. The changed top is an ECO of the
+released top's routed database rather than a new layout.
+
+- The patched RTL is synthesized as the top is. Every register input, clock-gate enable, macro input and output
+  of the new netlist is compared with the released routed netlist by simulating both cones on the same random
+  register and input values. 28 differ, all in the stream control's pass state and record, the first flag stage
+  of the pipeline, the banks' state and one sticky bit. Their cones are copied from the new netlist into the
+  layout, and the gates of the old cones that lose every load are removed.
+- The ready output is the exception. Its path from ``te_req_last``, ``te_req_first`` and ``te_req_bank`` has
+  213 ps, and a copied cone missed it. Its released gates stay, and the four state-bit inputs of its bank select
+  are moved onto the new blocked flags, which come from registers. The path keeps its depth, as the change's
+  design requires.
+- New cells are placed where the old cones stood, legalized with every released cell locked, and routed. Repair
+  may change only new cells and nets, and the released cells on them. The tiles, SRAMs, pins, clock tree and every
+  released cell stay in place, which the sign-off command's frozen check confirms against the released layout.

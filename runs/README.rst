@@ -269,6 +269,25 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run
      - not run
      - no output differs in the twelve bench runs; the caught control mutant differs in all twelve
+   * - eco-1 (first tries)
+     - top, changed
+     - ECO with the ready output's cone copied: routed, repaired, extracted
+     - -155.5, then -4.7 to -3.6 with the copied gates between the port buffers, on ``te_req_ready``
+     - 
+     - +7.0
+     - 0
+     - 0
+     - 34,100 to 34,600 cells
+   * - eco-1
+     - top, changed
+     - ECO with the ready output's released gates kept: routed, repaired, filled, extracted, project checks,
+       whole sign-off (design failed only on a bench of 18 runs, since cut to 12)
+     - +8.8 (flat +9.7; ``te_req_ready`` +9.75 against +7.76 released)
+     - 0
+     - +7.0 (flat +7.0)
+     - 0
+     - 0
+     - 34,097 cells; 271 added, 169 removed, 0 moved, 4 resized, 718 nets rerouted
 
 Records of the runs that decided something:
 
@@ -295,3 +314,4 @@ Records of the runs that decided something:
 - `release-2 <release-2.rst>`_
 - `survivors-1 <survivors-1.rst>`_
 - `release-3 <release-3.rst>`_
+- `eco-1 <eco-1.rst>`_

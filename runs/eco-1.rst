@@ -1,0 +1,116 @@
+eco-1: the cut of an open pass, as a functional ECO of the released top
+=======================================================================
+
+``make eco eco-views``, then the project's checks on the changed top (``make eco-flat-timing eco-check-slvt
+eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation``), on the release 1.0 build of this
+checkout (``make top top-views``, the layouts of run release-3). Threads 8. The change is the pair of patches in
+``eco/``: the RTL of the stream control and the testbench.
+
+Plan
+----
+
+The plan was set from the patched RTL before the layout was touched, and ``flow/atb_top/eco.tcl`` holds it. The
+flow stops if the registers that the comparison finds differ from it.
+
+- Registers and outputs whose next state changes: 28. They are the ready output, the stream control's pass state
+  (``pass_open``, ``pass_full``, ``pass_bank``, ``pass_pair``, ``pass_block_last``, ``beat_count``), its pass
+  record (``drain_close``, ``drain_busy``, ``drain_bank``, ``drain_pair``, ``drain_block_last``), the first stage
+  of the pipeline flags (``stage_valid``, ``stage_accumulate``, ``stage_first``, ``stage_last``), the low bit of
+  each bank's state, and the ``pass_unclosed`` sticky bit. Every other root of the netlist (6,133 in all:
+  register inputs, clock-gate enables, macro inputs and outputs) simulates equal on 4,096 random values of its
+  leaves.
+- Cells to add: the resynthesized cones of the 27 registers (111 cells), one buffer for each of the seven stream
+  inputs that the new cones read, and the repair buffers of the new nets. No register is added, so no chain
+  changes.
+- Cells to remove: the gates and buffers of the old cones that no other load keeps, about 170.
+- Nets to reroute: those of the new and removed cells and the leaf nets that gain a load, a few hundred with their
+  neighbours.
+
+What the flow does
+------------------
+
+``scripts/eco_cones.py`` compares the released routed netlist with the netlist synthesized from the patched RTL
+and writes the patch. ``flow/eco.tcl`` reads the released ``route.odb``, removes the fill, makes the new cells
+and connects them, moves each changed register's data pin onto its new cone, sweeps the logic left without a
+load, places the new cells where the old cones stood and legalizes them with every start cell locked, routes the
+changed nets globally and in detail, and extracts. ``flow/eco_repair.tcl`` then repairs with the flow's margins on
+that extraction, with every start cell and net that the change does not touch held as they are, legalizes the
+repair buffers, routes again, fills and extracts.
+
+Cause and fix of the ready output
+---------------------------------
+
+The first runs copied the ready output's new cone as well. Its gates sat between the west-edge ports and the
+stream control's registers in the spine, and the path from the stream inputs to ``te_req_ready`` missed its 213 ps
+by 155 ps. Placing those gates between the port buffers brought it to -4.7 ps, and further repair, with logic
+rebuilt and without buffering, left it between -3.6 and -4.2 ps. The copied cone put the new term on the
+stream-input side of a seven-input gate with three repair buffers around it:
+
+::
+
+   te_req_bank (in)            910.0
+   input339/Y   BUFx6f         929.3
+   rebuffer26358/Y BUFx12f     948.5
+   eco_3/Y      INVx11         959.8
+   rebuffer26367/Y BUFx6f      977.7
+   eco_11/Y     OA331x2       1022.1
+   rebuffer26411/Y BUFx12f    1043.0
+   output850/Y  BUFx6f        1061.4   slack -4.8 ps
+
+The released path has the bank select as one OA33 gate whose other inputs are the two banks' state bits. The fix
+keeps every released gate from the stream inputs to the port, and replaces only the four state-bit nets into that
+OA33 by the blocked flags of the new netlist, which the script finds by simulation. The new cones also read each
+stream input through a buffer of their own, so that the kept path's input buffer drives the load it had. The kept
+path then met with the released gates:
+
+::
+
+   te_req_bank (in)            909.4
+   input339/Y   BUFx6f         929.4
+   _3519_/Y     INVx3          936.0
+   _3521_/Y     OA33x2         981.2
+   remap13437/Y INVx4          995.2
+   remap13438/Y NAND2x2       1004.1
+   remap12078/Y AND2x4        1027.3
+   output850/Y  BUFx6f        1048.5   slack +9.75 ps (flat)
+
+Results
+-------
+
+Flow figures from the changed top's route report, flat figures from ``make eco-flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released top (release-3)
+     - Changed top (eco-1)
+   * - ``te_req_ready`` setup, flat at SS
+     - +7.76 ps
+     - +9.75 ps
+   * - setup WNS, flat at SS / FF
+     - +7.8 / +92.3 ps
+     - +9.7 / +93.2 ps
+   * - hold WNS, flat at SS / FF
+     - +20.8 / +7.0 ps
+     - +20.8 / +7.0 ps
+   * - loop margin, flat at SS
+     - +118.6 ps
+     - +118.6 ps
+   * - cells of the top
+     - 33,995
+     - 34,097
+   * - SLVT share
+     - 8.6%
+     - 8.6%
+   * - cells added, removed, moved, resized
+     - 
+     - 271, 169, 0, 4
+   * - nets rerouted (sign-off's count)
+     - 
+     - 718
+
+The 271 added cells are the 111 cells of the copied cones, the seven input buffers, and 153 buffers of the repair
+(electrical and hold repair of the new nets). The 169 removed cells are listed in ``build/atb_top_eco/eco_swept.txt``
+and in the ``[frozen]`` table. The scan chains, the floorplan, the reserved M7 tracks and the four-state reset
+simulation pass on the changed top, and its abstract equals the released one byte for byte.
