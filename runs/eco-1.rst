@@ -114,3 +114,36 @@ The 271 added cells are the 111 cells of the copied cones, the seven input buffe
 (electrical and hold repair of the new nets). The 169 removed cells are listed in ``build/atb_top_eco/eco_swept.txt``
 and in the ``[frozen]`` table. The scan chains, the floorplan, the reserved M7 tracks and the four-state reset
 simulation pass on the changed top, and its abstract equals the released one byte for byte.
+
+Sign-off of the changed top
+---------------------------
+
+``signoff run signoff/atb_top_eco.toml`` on this build, with its own ``--out``, before the bench was cut to twelve
+runs and before the tile had a sign-off run in the same build. Every check passed except three that the release
+run settles: ``design`` (the bench then had 18 runs, at most 12 are allowed), ``levels`` (no tile sign-off in this
+build) and ``record`` (no row yet in ``runs/signoff.csv``). Lines from the report:
+
+::
+
+   PASS  frozen       7 of 7 items passed
+           pass ports: 0 changes         pass pins: 0 changes       pass pin_order: 0 changes
+           pass outline: 0 changes       pass placement: 0 changes  pass clock_tree: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           note: placement: frozen.except allows 169 changes
+   PASS  goals        cells_added 271 (at most 300), cells_removed 169 (at most 169),
+                      cells_moved 0 (at most 0), nets_rerouted 718 (at most 800)
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed       setup_slack_ns=0.016814 hold_slack_ns=0.006779
+   PASS  mutants      all 29 of 30 caught, control 17 of 20 caught
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+The mutants are drawn from the patched RTL. Six of the draw fall in the stream control and the bank states, and the
+bench catches all six. The four survivors are those of release 1.0 (mutants-2), in the adder, the fabric, the
+drain and the tile, none in the changed logic. Nine mutants written by hand into the new lines of the stream
+control (case 6 left out, the first beat refused a cycle too long, the open flag cleared late, the closing bank
+left out, the held flag seen late, a cut that drains nothing, a cut without a valid beat, a cut while the drain
+runs, a pass left open after an overrun) each fail the refusal test and at least one bench run.
+
+The twelve-run bench then passed the function checks on its own (``--only lock,design,bench,coverage,mutants``,
+``bench`` 15 of 15, ``mutants`` passed with the same four survivors).
