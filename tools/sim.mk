@@ -1,13 +1,13 @@
 VERILATOR := verilator
 SIM_BUILD ?= build/sim
-SIM_SOURCE ?= .
 SIM_DESIGN ?= designs/atb_top.json
 
-SIM_RTL = $(SIM_SOURCE)/rtl/atb_pkg.sv \
-  $(filter-out $(SIM_SOURCE)/rtl/atb_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)/rtl/*.sv))) $(sort $(wildcard models/*.sv)) \
+# SIM_SOURCE, empty or a folder with a trailing slash, holds the rtl and tb folders that the recipes read.
+SIM_RTL = $(SIM_SOURCE)rtl/atb_pkg.sv \
+  $(filter-out $(SIM_SOURCE)rtl/atb_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)rtl/*.sv))) $(sort $(wildcard models/*.sv)) \
   tb/cells/ICGx1_ASAP7_75t_L.v
-BENCH_FILES = $(addprefix $(SIM_SOURCE)/,tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv)
-MODEL_FILES = $(addprefix $(SIM_SOURCE)/,tb/atb_model_pkg.sv tb/atb_model_test.sv)
+BENCH_FILES = $(addprefix $(SIM_SOURCE),tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv)
+MODEL_FILES = $(addprefix $(SIM_SOURCE),tb/atb_model_pkg.sv tb/atb_model_test.sv)
 
 .PHONY: model-test bench-sim bench-verilator refusal-test survivors
 
@@ -31,7 +31,7 @@ model-test:
 # are read.
 bench-sim:
 	mkdir -p $(SIM_BUILD)/bench
-	printf '%s\n' $(SIM_RTL) $(BENCH_FILES) +incdir+$(SIM_SOURCE)/tb > $(SIM_BUILD)/bench/bench.f
+	printf '%s\n' $(SIM_RTL) $(BENCH_FILES) +incdir+$(SIM_SOURCE)tb > $(SIM_BUILD)/bench/bench.f
 	python3 -c 'import json; [print(run) for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(SIM_BUILD)/bench/runs.txt
 	status=0; \
@@ -53,7 +53,7 @@ bench-verilator:
 	  > $(SIM_BUILD)/bench_verilator/runs.txt
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module atb_tb \
-	  -I$(SIM_SOURCE)/tb \
+	  -I$(SIM_SOURCE)tb \
 	  -Mdir $(SIM_BUILD)/bench_verilator/obj $(SIM_RTL) $(BENCH_FILES) > $(SIM_BUILD)/bench_verilator/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/bench_verilator/build.log; exit 1; }
 	status=0; \
@@ -71,7 +71,7 @@ bench-verilator:
 # The refusal cases, with the stream control and status units alone.
 refusal-test:
 	mkdir -p $(SIM_BUILD)/refusal
-	$(SIM) sim $(addprefix $(SIM_SOURCE)/,rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv) --top refusal_tb --seed 1 \
+	$(SIM) sim $(addprefix $(SIM_SOURCE),rtl/atb_stream_ctrl.sv rtl/atb_status.sv tb/refusal_tb.sv) --top refusal_tb --seed 1 \
 	  > $(SIM_BUILD)/refusal/sim.log 2>&1 || { grep -E '^at |REFUSAL' $(SIM_BUILD)/refusal/sim.log; exit 1; }
 	grep '^REFUSAL PASS' $(SIM_BUILD)/refusal/sim.log
 
