@@ -334,8 +334,11 @@ include tools/checks.mk
 include tools/dropin.mk
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# The changed top's bench runs in Verilator under function-eco, and with the lane checks in the project's
+# simulator under eco-bench-sim. eco-bench-verilator, which adds the lane checks in Verilator and takes five
+# minutes to build, runs outside CI.
 TEST_TARGETS := model-test function-tile function-top function-eco bench-sim bench-verilator refusal-test \
-  eco-bench-sim eco-bench-verilator eco-refusal-test adder-proof survivors \
+  eco-bench-sim eco-refusal-test adder-proof survivors \
   tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views eco eco-views flat-timing check-slvt eco-flat-timing eco-check-slvt handoff signoff-tile \
@@ -364,7 +367,7 @@ function-top:
 function-eco: $(ECO_SOURCE)/patched
 	$(SIGNOFF) run signoff/atb_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_eco
 
-ECO_SIM_FLAGS := SIM_SOURCE=$(ECO_SOURCE) SIM_DESIGN=designs/atb_top_eco.json SIM_BUILD=build/sim_eco
+ECO_SIM_FLAGS := SIM_SOURCE=$(ECO_SOURCE)/ SIM_DESIGN=designs/atb_top_eco.json SIM_BUILD=build/sim_eco
 
 eco-bench-sim eco-bench-verilator eco-refusal-test: eco-%: $(ECO_SOURCE)/patched
 	$(MAKE) --no-print-directory $* $(ECO_SIM_FLAGS)
