@@ -349,7 +349,7 @@ Status word
      - loaded flags of slots 0 to 3
    * - 24
      - ``drain_busy``
-     - a drain is in progress or a last beat is on its way to the drain registers
+     - a drain is in progress, or a pass's close (last beat, overrun or cut) is on its way to the drain registers
    * - 25
      - ``stream_discard``
      - beats are not accumulated until the next first beat

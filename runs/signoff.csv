@@ -31,3 +31,19 @@ atb_top,setup_slack_ns,0.016812
 atb_top,synth_cells,17765
 atb_top,timed_endpoints,21660
 atb_top,wire_length_um,423028
+atb_top_eco,bench_drain_cycles,154
+atb_top_eco,bench_ds_latency_cycles,11
+atb_top_eco,bench_late_drain_cycles,150
+atb_top_eco,bench_pass_cycles,256
+atb_top_eco,cell_area_um2,4168.17
+atb_top_eco,core_area_um2,36394.1
+atb_top_eco,die_area_um2,76363
+atb_top_eco,excepted_endpoints,0
+atb_top_eco,exceptions,1
+atb_top_eco,hold_slack_ns,0.006779
+atb_top_eco,period_ns,1.25
+atb_top_eco,power_mw,84.497
+atb_top_eco,setup_slack_ns,0.016814
+atb_top_eco,synth_cells,17788
+atb_top_eco,timed_endpoints,21660
+atb_top_eco,wire_length_um,427883
