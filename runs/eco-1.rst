@@ -147,3 +147,14 @@ runs, a pass left open after an overrun) each fail the refusal test and at least
 
 The twelve-run bench then passed the function checks on its own (``--only lock,design,bench,coverage,mutants``,
 ``bench`` 15 of 15, ``mutants`` passed with the same four survivors).
+
+Checks of the flow seen failing
+-------------------------------
+
+- The plan check stops the patch stage when the changed roots differ from ``flow/atb_top/eco.tcl``. With
+  ``u_status.sticky[4]`` taken out of the plan, the stage ended with exit 1 and
+  ``changed roots differ from the plan: not planned {{u_status.sticky[4]}}, planned but unchanged {}``.
+- The comparison of roots finds nothing to change between the released routed netlist and the released
+  synthesized netlist (0 of 6,133 roots), and finds the 28 above against the patched one.
+- The build of the changed top's abstract fails unless it equals the released one (``cmp``), and the sign-off
+  configuration compares it with the committed ``handoff/atb_top.lef`` as well (``rebuilt``, passed).
