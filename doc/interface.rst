@@ -131,7 +131,9 @@ Refusal
 #. for a beat with ``te_req_first`` set, while its bank ``te_req_bank`` is held, or while a pass with
    ``te_req_block_last`` on that bank is closed and its drain is not done (see Partial-sum banks);
 #. for a beat that would be the 257th of a pass (see Errors), while the drain of the previous pass is not finished;
-#. for a beat with ``te_req_first`` set, while a pass is open (see Errors, Unclosed pass).
+#. for a beat with ``te_req_first`` set, while a pass is open (see Errors, Unclosed pass). Such a beat closes the
+   open pass in the first cycle in which the previous drain is done, so it is refused in every cycle of that drain
+   and in exactly one more, the cycle in which the close enters the pipeline.
 
 Cases 3 to 6 depend on the offered beat's own ``te_req_last``, ``te_req_first`` and ``te_req_bank`` through a
 few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
