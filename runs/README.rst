@@ -289,6 +289,34 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 34,097 cells; 271 added, 169 removed, 0 moved, 4 resized, 718 nets rerouted
 
+   * - release-4
+     - tile
+     - release 1.1 from a clean checkout, and the release run
+     - sign-off +118.8
+     - 0
+     - sign-off +14.1
+     - 0
+     - 0
+     - 17,664 cells, 57.7%
+   * - release-4
+     - top, released
+     - release 1.0 rebuilt unchanged in the same run, and the release run
+     - sign-off +16.8 (flat +7.8)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - 0
+     - 0, SRAMs as black boxes
+     - 33,998 cells; VDD 1.16%, VSS 0.96%
+   * - release-4
+     - top, changed
+     - release 1.1's ECO, sign-off and the release run
+     - sign-off +16.8 (flat +9.7; ``te_req_ready`` +9.75)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - 0
+     - 0, SRAMs as black boxes
+     - 34,100 cells; VDD 1.16%, VSS 0.96%; 271 added, 169 removed, 0 moved
+
 Records of the runs that decided something:
 
 - `place-1 <place-1.rst>`_
@@ -315,3 +343,4 @@ Records of the runs that decided something:
 - `survivors-1 <survivors-1.rst>`_
 - `release-3 <release-3.rst>`_
 - `eco-1 <eco-1.rst>`_
+- `release-4 <release-4.rst>`_

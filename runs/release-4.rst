@@ -80,4 +80,22 @@ one that binds.
 Release runs
 ------------
 
-Not yet run at the time of this record's first version.
+``signoff run signoff/NAME.toml --release --out build/signoff_release_NAME`` on the same build, one after
+another:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 754 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atb_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   PASS  drc          3 of 3 items passed, 2020 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atb_top: 32 passed; not applicable: frozen, antenna
+   PASS  drc          3 of 3 items passed, 1910 s
+   PASS  frozen       7 of 7 items passed, 271 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atb_top_eco: 32 passed; not applicable: antenna, faults
+
+What was not run: a second draw of drc windows on the changed top, and the changed top's bench in Verilator with
+the lane checks (``make eco-bench-verilator``), which ran in the project's simulator and, without the lane
+checks, in the sign-off command's Verilator bench.
