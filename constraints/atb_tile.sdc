@@ -3,7 +3,12 @@ source /opt/signoff/sdc.tcl
 if {![info exists SIGNOFF_MODE]} {
   set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 }
-set period [dict get {func 1250 shift 10000} $SIGNOFF_MODE]
+# The functional period in ps: 1250 (800 MHz), or that of the 900 MHz grade (1111), which its
+# configuration and flow give as PERIOD_PS. Shift runs at 10 ns in both.
+if {![info exists PERIOD_PS]} {
+  set PERIOD_PS [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 1250}]
+}
+set period [dict get [list func $PERIOD_PS shift 10000] $SIGNOFF_MODE]
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]
@@ -32,15 +37,12 @@ set_load 4 [all_outputs]
 # its typical view: 334 ps after its clock with the top's SRAM derate (218 ps times 1.53), less the SRAM's
 # clock lead of about 110 ps at SS. Its pin column lies at most 90 um (84 um of SRAM and the 4 um gap) from
 # the tile edge, about 80 ps of buffered M4 to M6. The broadcast and drain registers of the column are as
-# close, and 500 ps each way leaves both levels about 200 ps beyond that.
+# close, and 500 ps each way at 1250 leaves both levels about 200 ps beyond that. The budget is 40% of the
+# period each way in every mode: 500 ps at 1250, 444 ps at 1111.
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-if {$SIGNOFF_MODE eq "func"} {
-  set budget 500
-} else {
-  set budget [expr {0.4 * $period}]
-}
+set budget [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs

@@ -3,7 +3,12 @@ source /opt/signoff/sdc.tcl
 if {![info exists SIGNOFF_MODE]} {
   set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 }
-set period [dict get {func 1250 shift 10000} $SIGNOFF_MODE]
+# The functional period in ps: 1250 (800 MHz), or that of the 900 MHz grade (1111), which its
+# configuration and flow give as PERIOD_PS. Shift runs at 10 ns in both.
+if {![info exists PERIOD_PS]} {
+  set PERIOD_PS [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 1250}]
+}
+set period [dict get [list func $PERIOD_PS shift 10000] $SIGNOFF_MODE]
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]
@@ -51,14 +56,19 @@ if {$SIGNOFF_MODE eq "func"} {
 set outside [at_mean_arrival clk]
 if {$SIGNOFF_MODE eq "func"} {
   # TENSOR-ENGINE STREAM
-  # te_req_ready is refused combinationally on the beat's own last, first and bank bits, which leaves that
-  # path 1250 - 500 - 500 - 37 = 213 ps between the two budgets.
-  set_input_delay {*}$outside -max 500 $stream_inputs
+  # 40% of the period each way: the stream's far side is the tensor engine's own logic, which runs at the
+  # same clock. te_req_ready is refused combinationally on the beat's own last, first and bank bits, which
+  # leaves that path 1250 - 500 - 500 - 37 = 213 ps between the two budgets, and 1111 - 444 - 444 - 37 =
+  # 185 ps at the 900 MHz grade.
+  set stream_budget [expr {0.4 * $period}]
+  set_input_delay {*}$outside -max $stream_budget $stream_inputs
   set_input_delay {*}$outside -min 0 $stream_inputs
-  set_output_delay {*}$outside -max 500 $stream_outputs
+  set_output_delay {*}$outside -max $stream_budget $stream_outputs
   set_output_delay {*}$outside -min 0 $stream_outputs
 
   # FABRIC PORT
+  # The fabric crosses the core in wire and repeaters, whose delay does not shrink with the clock: 680 ps
+  # at every period.
   set_input_delay {*}$outside -max 680 $fabric_inputs
   set_input_delay {*}$outside -min 0 $fabric_inputs
   set_output_delay {*}$outside -max 680 $fabric_outputs
