@@ -111,9 +111,84 @@ Flow figures from the changed top's route report, flat figures from ``make eco-f
      - 718
 
 The 271 added cells are the 111 cells of the copied cones, the seven input buffers, and 153 buffers of the repair
-(electrical and hold repair of the new nets). The 169 removed cells are listed in ``build/atb_top_eco/eco_swept.txt``
+(electrical repair of the new nets; see below). The 169 removed cells are listed in ``build/atb_top_eco/eco_swept.txt``
 and in the ``[frozen]`` table. The scan chains, the floorplan, the reserved M7 tracks and the four-state reset
 simulation pass on the changed top, and its abstract equals the released one byte for byte.
+
+Repair buffers of the changed top
+---------------------------------
+
+Figures from the ECO run of release-4, build folder ``build/atb_top_eco``: the repair log ``eco_repair.log``, the
+counts ``eco_summary.rpt`` and ``eco_counts.rpt``, the netlist before the repair (``patch.v``) and the routed
+netlist after it (``route.v``). The build of this record gave the same two netlists byte for byte, and a repair log
+that differs only in run times.
+
+``eco_summary.rpt`` gives 118 cells patched (the 111 cone cells and the seven input buffers) and ``eco_counts.rpt``
+gives 271 cells added, so the repair added 153. ``route.v`` has 153 cells that ``patch.v`` lacks and ``patch.v``
+has none that ``route.v`` lacks (fill and tap cells left out). All 153 are buffers.
+
+``flow/eco_repair.tcl`` runs three repair steps in turn. By step, from ``eco_repair.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Buffers added
+     - Other changes
+   * - electrical repair (slew, capacitance, wire length)
+     - 153
+     - 11 cells resized; the step found 2 slew violations and 81 long wires
+   * - setup repair
+     - 0
+     - 57 cells resized, no buffer removed
+   * - hold repair
+     - 0
+     - none; the step found no hold violation
+   * - total
+     - 153
+     - 
+
+The names in ``route.v`` agree: 143 buffers are named ``load_slew*`` and 10 ``max_length*``. None is named
+``hold*``, ``rebuffer*``, ``split*``, ``input*`` or ``output*``. The hold repair added nothing: all 153 buffers are
+from the electrical repair. No hold buffer was needed on the new cones'
+stream-input paths.
+
+The table below splits them by path, traced in ``route.v`` from the driver of each changed net of ``patch.v``
+through the added buffers to its loads. The 153 buffers sit on 79 nets of ``patch.v``, in chains of one to six
+buffers per net. The repair log counts 87 repaired nets, and 79 nets whose wires the repair changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Nets
+     - Buffers
+     - Names
+   * - stream inputs into the new cones: from a ``te_req_*`` port through a released buffer and the new cones'
+       input buffer (``eco_input_*_buffer``) to the cone gates
+     - 6
+     - 17
+     - 8 ``load_slew``, 9 ``max_length``
+   * - outputs of released registers that the new cones read: stream control 49 buffers on 19 registers, fabric
+       25 on 11, drain control 20 on 10, status 12 on 5, reset control 1 on 1
+     - 46
+     - 107
+     - 107 ``load_slew``
+   * - outputs of the new cones: to register data inputs (22 nets, 24 buffers), to the three hold buffers of the
+       released top that the ECO keeps, ``hold18378``, ``hold18379`` and ``hold18380`` (3 nets, 3 buffers), and to
+       the kept OA33 ``_3521_`` of the ready path (2 nets, 2 buffers)
+     - 27
+     - 29
+     - 28 ``load_slew``, 1 ``max_length``
+   * - total
+     - 79
+     - 153
+     - 143 ``load_slew``, 10 ``max_length``
+
+The 17 buffers of the stream inputs are, by port: ``te_req_valid`` 6, ``te_req_first`` 4, ``te_req_last`` 2,
+``te_req_pair[0]`` 2, ``te_req_pair[1]`` 2, ``te_req_block_last`` 1, ``te_req_bank`` 0. They are electrical
+buffers. No hold buffer was added on a path from a ``te_*`` port into the new cones, and no setup rebuffer was
+added on any path. The counts add up to 153 with no remainder.
 
 Sign-off of the changed top
 ---------------------------
