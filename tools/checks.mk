@@ -1,7 +1,12 @@
 CHECKS ?= build/checks
 TOP_BUILD ?= build/atb_top
+TILE_BUILD ?= build/atb_tile
 CHECK_SOURCE ?= .
-export CHECKS TOP_BUILD
+export CHECKS TOP_BUILD TILE_BUILD
+# The constraints' functional period, where a grade sets it
+ifdef PERIOD_PS
+export PERIOD_PS
+endif
 YOSYS ?= yosys
 VERILATOR ?= verilator
 
@@ -16,7 +21,7 @@ RESET_X_RTL := $(CHECK_SOURCE)/rtl/atb_pkg.sv \
   $(filter-out $(CHECK_SOURCE)/rtl/atb_pkg.sv,$(sort $(wildcard $(CHECK_SOURCE)/rtl/*.sv))) $(SRAM_MODELS) \
   tb/cells/ICGx1_ASAP7_75t_L.v
 
-.PHONY: checks flat-timing check-slvt scan-shift scan-shift-verilator reset-x top-repeaters
+.PHONY: checks flat-timing check-slvt scan-shift scan-shift-verilator reset-x top-repeaters timing-classes
 
 # The checks read the routed stages as they stand and never build them, so that a layout in progress is not
 # rerun from here.
@@ -34,10 +39,19 @@ flat-timing:
 	done; \
 	exit $$status
 
+# TIMING CLASSES
+# Not a check: the flat timing's late endpoints and the loop's near-critical cells, sorted by path class into
+# $(CHECKS)/classes.txt, against the SLVT room that the tile's routed netlist leaves.
+timing-classes:
+	@mkdir -p $(CHECKS)
+	LEVEL=atb_top CORNER=SS $(PNR) -threads $(THREADS) -no_splash -exit scripts/timing_classes.tcl \
+	  > $(CHECKS)/timing_classes.log 2>&1 || { tail -5 $(CHECKS)/timing_classes.log; exit 1; }
+	$(PYTHON) scripts/timing_classes.py $(CHECKS) $(TILE_BUILD)/route.v $(SLVT_LIMIT) $(CHECKS)/classes.txt
+
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS)
-	@SLVT_LIMIT=$(SLVT_LIMIT) tclsh scripts/check_slvt.tcl build/atb_tile/route.v $(TOP_BUILD)/route.v
+	@SLVT_LIMIT=$(SLVT_LIMIT) tclsh scripts/check_slvt.tcl $(TILE_BUILD)/route.v $(TOP_BUILD)/route.v
 
 # SIMULATION MODELS
 $(CELL_MODELS): scripts/scan_shift_cells.tcl
@@ -46,7 +60,7 @@ $(CELL_MODELS): scripts/scan_shift_cells.tcl
 	  > $(CHECKS)/cells.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cells.log; rm -f $@; exit 1; }
 
-$(CHECKS)/sim/atb_tile.v: build/atb_tile/route.v
+$(CHECKS)/sim/atb_tile.v: $(TILE_BUILD)/route.v
 $(CHECKS)/sim/atb_top.v: $(TOP_BUILD)/route.v
 $(CHECKS)/sim/%.v: scripts/scan_shift.tcl
 	@mkdir -p $(CHECKS)/sim
