@@ -1,15 +1,7 @@
-source flow/lib.tcl
+source scripts/flat_load.tcl
 
-set corner_name [string tolower $corner]
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
 set loop_margin [expr {[info exists ::env(LOOP_MARGIN)] ? $::env(LOOP_MARGIN) : 40.0}]
-set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]
-set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/atb_top"}]
-set top_netlist $top_build/route.v
-set top_parasitics $top_build/route.spef
-set tile_netlist build/atb_tile/route.v
-set tile_parasitics build/atb_tile/route.spef
-set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set lanes 16
 set failures 0
 file mkdir $checks
@@ -49,15 +41,7 @@ foreach file [list $top_netlist $top_parasitics $tile_netlist $tile_parasitics c
   dict set stamps $file [file mtime $file]
 }
 
-# LIBRARIES AND NETLISTS
-foreach lib [concat [cell_libs LVT $corner] [cell_libs SLVT $corner]] {
-  read_liberty $lib
-}
-foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_verilog $tile_netlist
-read_verilog $top_netlist
+read_flat_netlists
 
 proc count_under {endpoints} {
   set count 0
@@ -67,13 +51,6 @@ proc count_under {endpoints} {
     }
   }
   return $count
-}
-
-proc read_parasitics {} {
-  read_spef $::top_parasitics
-  foreach tile $::tiles {
-    read_spef -path $tile $::tile_parasitics
-  }
 }
 
 # Linking from Liberty alone leaves every master without a timing view as an empty box. Only the physical
@@ -101,14 +78,7 @@ foreach mode $modes {
   if {$mode ne [lindex $modes 0]} {
     link_design atb_top
   }
-  read_parasitics
-  set ::clock_tree_built 1
-  set ::SIGNOFF_MODE $mode
-  set ::SIGNOFF_CORNER $corner
-  read_sdc constraints/atb_top.sdc
-  set_propagated_clock [all_clocks]
-  # The loads that the constraints set reach the timer only once the parasitics are read again.
-  read_parasitics
+  constrain_flat $mode
 
   # PARASITICS
   # Unloaded repair buffers and abutting adder pins have no wire, so a few drivers stay unannotated. A file

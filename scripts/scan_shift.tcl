@@ -1,6 +1,10 @@
 source flow/lib.tcl
 
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/atb_tile"}]
 set build [expr {$level eq "atb_top" && [info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$level"}]
+if {$level eq "atb_tile"} {
+  set build $tile_build
+}
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/route.v"}]
 set check_root [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]
 set checks $check_root/scan_$level
@@ -49,7 +53,7 @@ if {$level eq "atb_top"} {
   foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_256x32} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
-  read_liberty build/atb_tile/atb_tile_ss.lib
+  read_liberty $tile_build/atb_tile_ss.lib
 }
 read_verilog $netlist
 link_design $level
