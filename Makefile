@@ -14,7 +14,8 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
 	top-cts top-grt top-route top-gds top top-views eco eco-views eco-flat-timing eco-check-slvt \
 	eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation signoff-eco handoff test signoff function-tile function-top function-eco eco-bench-sim eco-bench-verilator \
-	eco-refusal-test signoff-tile signoff-top \
+	eco-refusal-test signoff-tile signoff-top grade-sta tile-900 signoff-tile-900 top-900-synth top-900-place top-900-grt \
+	top-900-route top-900 \
 	adder-proof
 
 all: tile top
@@ -98,71 +99,82 @@ $(TILE)/views.stamp: $(TILE)/route.odb always
 $(TILE)/atb_tile.lef $(TILE_LIBS) &: $(TILE)/views.stamp
 	$(call views,atb_tile)
 
-$(TOP)/synth.stamp: $(TILE_VIEWS) always
-	@scripts/stamp.sh $@ $(TOP_RTL) constraints/atb_top.sdc $(SYNTH_INPUTS) $(TILE)/atb_tile_ss.lib \
-	  $(TILE)/atb_tile.lef margin=0
+# top_rules BUILD, TILE BUILD, RTL, SYNTHESIS MARGIN, SETTINGS: the top's stages from synthesis to its abstract, in
+# its build folder, over the tile's views in the tile's folder. The settings join every stamp.
+define top_rules
+$(1)/synth.stamp: $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib $(2)/atb_tile_ff.lib \
+  $(2)/pin_order.txt always
+	@scripts/stamp.sh $$@ $(3) constraints/atb_top.sdc $(SYNTH_INPUTS) $(2)/atb_tile_ss.lib \
+	  $(2)/atb_tile.lef margin=$(4) $(5)
 
-$(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesize,atb_top,$(TOP_RTL),$(TILE)/atb_tile_ss.lib $(SRAM_LIBS),$(TOP_MACRO_LEFS),0)
+$(1)/synth.v: $(1)/synth.stamp
+	$$(call synthesize,atb_top,$(3),$(2)/atb_tile_ss.lib $(SRAM_LIBS),$(SRAM_LEFS) $(2)/atb_tile.lef,$(4),$(1))
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE_VIEWS) always
-	@scripts/stamp.sh $@ $(TOP)/synth.v constraints/atb_top.sdc $(PNR_INPUTS) flow/floorplan.tcl \
-	  flow/atb_top/setup.tcl flow/atb_top/floorplan.tcl $(TILE_VIEWS)
+$(1)/floorplan.stamp: $(1)/synth.v $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/pin_order.txt always
+	@scripts/stamp.sh $$@ $(1)/synth.v constraints/atb_top.sdc $(PNR_INPUTS) flow/floorplan.tcl \
+	  flow/atb_top/setup.tcl flow/atb_top/floorplan.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	$(call place_and_route,atb_top,floorplan)
+$(1)/floorplan.odb: $(1)/floorplan.stamp
+	$$(call place_and_route,atb_top,floorplan,$(1))
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb $(TILE_VIEWS) always
-	@scripts/stamp.sh $@ $(TOP)/floorplan.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/place.tcl \
-	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl $(TILE_VIEWS)
+$(1)/place.stamp: $(1)/floorplan.odb always
+	@scripts/stamp.sh $$@ $(1)/floorplan.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/place.tcl \
+	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
 
-$(TOP)/place.odb: $(TOP)/place.stamp
-	$(call place_and_route,atb_top,place)
-	$(call report,atb_top,place)
-	$(call draw,atb_top,place,$(TOP_MACRO_LEFS))
+$(1)/place.odb: $(1)/place.stamp
+	$$(call place_and_route,atb_top,place,$(1))
+	$$(call report,atb_top,place,$(1))
+	$$(call draw,atb_top,place,$(SRAM_LEFS) $(2)/atb_tile.lef,$(1))
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) always
-	@scripts/stamp.sh $@ $(TOP)/place.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/cts.tcl flow/report.tcl \
-	  flow/atb_top/setup.tcl flow/atb_top/clock.tcl $(TILE_VIEWS)
+$(1)/cts.stamp: $(1)/place.odb always
+	@scripts/stamp.sh $$@ $(1)/place.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/cts.tcl flow/report.tcl \
+	  flow/atb_top/setup.tcl flow/atb_top/clock.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
 
-$(TOP)/cts.odb: $(TOP)/cts.stamp
-	$(call place_and_route,atb_top,cts)
-	$(call report,atb_top,cts)
+$(1)/cts.odb: $(1)/cts.stamp
+	$$(call place_and_route,atb_top,cts,$(1))
+	$$(call report,atb_top,cts,$(1))
 
-$(TOP)/grt.stamp: $(TOP)/cts.odb always
-	@scripts/stamp.sh $@ $(TOP)/cts.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/grt.tcl flow/report.tcl \
-	  flow/atb_top/setup.tcl
+$(1)/grt.stamp: $(1)/cts.odb always
+	@scripts/stamp.sh $$@ $(1)/cts.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/grt.tcl flow/report.tcl \
+	  flow/atb_top/setup.tcl $(5)
 
-$(TOP)/grt.odb: $(TOP)/grt.stamp
-	$(call place_and_route,atb_top,grt)
-	$(call report,atb_top,grt)
+$(1)/grt.odb: $(1)/grt.stamp
+	$$(call place_and_route,atb_top,grt,$(1))
+	$$(call report,atb_top,grt,$(1))
 
-$(TOP)/route.stamp: $(TOP)/grt.odb always
-	@scripts/stamp.sh $@ $(TOP)/grt.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/route.tcl \
-	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl
+$(1)/route.stamp: $(1)/grt.odb always
+	@scripts/stamp.sh $$@ $(1)/grt.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/route.tcl \
+	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl $(5)
 
-$(TOP)/route.odb: $(TOP)/route.stamp
-	$(call place_and_route,atb_top,route)
-	$(call report,atb_top,route)
-	$(call draw,atb_top,route,$(TOP_MACRO_LEFS))
+$(1)/route.odb: $(1)/route.stamp
+	$$(call place_and_route,atb_top,route,$(1))
+	$$(call report,atb_top,route,$(1))
+	$$(call draw,atb_top,route,$(SRAM_LEFS) $(2)/atb_tile.lef,$(1))
 
-$(TOP)/gds.stamp: $(TOP)/route.odb $(TILE)/atb_tile.gds always
-	@scripts/stamp.sh $@ $(TOP)/route.def $(TILE)/atb_tile.gds $(TOP_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+$(1)/gds.stamp: $(1)/route.odb $(2)/atb_tile.gds always
+	@scripts/stamp.sh $$@ $(1)/route.def $(2)/atb_tile.gds $(SRAM_LEFS) $(2)/atb_tile.lef flow/gds.py $(GDS_INPUTS)
 
-$(TOP)/atb_top.gds: $(TOP)/gds.stamp
-	$(call stream,atb_top,$(TOP_MACRO_LEFS),$(TILE)/atb_tile.gds,$(SRAM_LEFS))
+$(1)/atb_top.gds: $(1)/gds.stamp
+	$$(call stream,atb_top,$(SRAM_LEFS) $(2)/atb_tile.lef,$(2)/atb_tile.gds,$(SRAM_LEFS),$(1))
 
-$(TOP)/views.stamp: $(TOP)/route.odb always
-	@scripts/stamp.sh $@ $(TOP)/route.odb $(TOP)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/views.tcl \
-	  flow/atb_top/setup.tcl $(TILE_VIEWS)
+$(1)/views.stamp: $(1)/route.odb always
+	@scripts/stamp.sh $$@ $(1)/route.odb $(1)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/views.tcl \
+	  flow/atb_top/setup.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib $(2)/atb_tile_ff.lib \
+	  $(2)/pin_order.txt $(5)
 
-$(TOP)/atb_top_full.lef $(TOP)/atb_top_ss.lib $(TOP)/atb_top_tt.lib $(TOP)/atb_top_ff.lib &: $(TOP)/views.stamp
-	$(call views,atb_top)
-	mv $(TOP)/atb_top.lef $(TOP)/atb_top_full.lef
+$(1)/atb_top_full.lef $(1)/atb_top_ss.lib $(1)/atb_top_tt.lib $(1)/atb_top_ff.lib &: $(1)/views.stamp
+	$$(call views,atb_top,$(1))
+	mv $(1)/atb_top.lef $(1)/atb_top_full.lef
 
 # The written abstract obstructs all of M7, and the chip's tracks are cut out of it.
-$(TOP)/atb_top.lef: $(TOP)/atb_top_full.lef $(TOP)/route.odb flow/abstract.py
-	$(PYTHON) flow/abstract.py $(TOP)/atb_top_full.lef $(TOP)/route.def $(TECH_LEF) $@
+$(1)/atb_top.lef: $(1)/atb_top_full.lef $(1)/route.odb flow/abstract.py
+	$(PYTHON) flow/abstract.py $(1)/atb_top_full.lef $(1)/route.def $(TECH_LEF) $$@
+endef
+
+$(eval $(call top_rules,$(TOP),$(TILE),$(TOP_RTL),0,))
 
 # ECO OF THE RELEASED TOP
 # The released RTL and testbench stay as they are. The change is a set of patches, applied to a copy of both, and
@@ -249,6 +261,98 @@ eco-check-floorplan:
 eco-check-reservation:
 	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(ECO)/route.def \
 	  RESERVATION_GDS=$(ECO)/atb_top.gds RESERVATION_LEF=$(ECO)/atb_top.lef
+
+# THE 900 MHZ GRADE
+# Release 1.1 closed at 1111 ps. The constraints read the period from PERIOD_PS, which only the grade's own
+# targets set (private, so that a released level that one of them needs is built at its own period).
+GRADE_PERIOD_PS := 1111
+TILE_900 := build/atb_tile_900
+
+# The grade's RTL and testbench: release 1.1's patched copy, with the grade's timing patches (grade900/) on its RTL.
+# No timing patch touches the testbench.
+GRADE_SOURCE := build/grade_source
+GRADE_PATCHES := $(sort $(wildcard grade900/*.patch))
+
+$(GRADE_SOURCE)/source.stamp: $(ECO_SOURCE)/patched always
+	@scripts/stamp.sh $@ $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/tb/cells/*)) \
+	  $(GRADE_PATCHES)
+
+$(GRADE_SOURCE)/patched: $(GRADE_SOURCE)/source.stamp
+	rm -rf $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do \
+	  case "$$(grep '^+++ ' $$patch)" in *" b/tb/"*) echo "$$patch touches the testbench"; exit 1;; esac; \
+	  patch -d $(GRADE_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+TILE_900_LIBS := $(TILE_900)/atb_tile_ss.lib $(TILE_900)/atb_tile_tt.lib $(TILE_900)/atb_tile_ff.lib
+
+# Release 1.1's routed tile and changed top timed flat at the grade's period and budgets, with no layout change,
+# and their late paths sorted by class (the plan's first step). Flat timing fails there; its status is the target's.
+GRADE_STA := build/grade900_sta
+grade-sta:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(GRADE_STA) TOP_BUILD=$(ECO) TILE_BUILD=$(TILE) \
+	  PERIOD_PS=$(GRADE_PERIOD_PS) || status=1; \
+	$(MAKE) --no-print-directory timing-classes CHECKS=$(GRADE_STA) TOP_BUILD=$(ECO) TILE_BUILD=$(TILE) \
+	  PERIOD_PS=$(GRADE_PERIOD_PS) || status=1; \
+	exit $$status
+
+# The tile of the grade is the released routed tile with LVT cells on late paths swapped for their SLVT twins.
+$(TILE_900)/route.stamp: $(TILE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE)/route.odb $(TILE)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) flow/eco_vt.tcl \
+	  flow/atb_tile/eco.tcl flow/atb_tile/setup.tcl flow/report.tcl flow/image.tcl period=$(GRADE_PERIOD_PS)
+
+$(TILE_900)/route.odb: $(TILE_900)/route.stamp
+	$(call place_and_route,atb_tile,eco_vt,$(TILE_900))
+	$(call report,atb_tile,route,$(TILE_900))
+	$(call draw,atb_tile,route,,$(TILE_900))
+
+$(TILE_900)/gds.stamp: $(TILE_900)/route.odb always
+	@scripts/stamp.sh $@ $(TILE_900)/route.def flow/gds.py $(GDS_INPUTS)
+
+$(TILE_900)/atb_tile.gds: $(TILE_900)/gds.stamp
+	$(call stream,atb_tile,,,,$(TILE_900))
+
+$(TILE_900)/views.stamp: $(TILE_900)/route.odb always
+	@scripts/stamp.sh $@ $(TILE_900)/route.odb $(TILE_900)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) \
+	  flow/views.tcl flow/atb_tile/setup.tcl period=$(GRADE_PERIOD_PS)
+
+# The swaps keep every pin, so the abstract must be the released one.
+$(TILE_900)/atb_tile.lef $(TILE_900_LIBS) &: $(TILE_900)/views.stamp $(TILE)/atb_tile.lef
+	$(call views,atb_tile,$(TILE_900))
+	cmp $(TILE_900)/atb_tile.lef $(TILE)/atb_tile.lef || { echo "the abstract of the grade's tile differs from the released one"; exit 1; }
+
+tile-900: $(TILE_900)/atb_tile.gds $(TILE_900)/atb_tile.lef
+
+$(TILE_900)/route.odb $(TILE_900)/atb_tile.gds $(TILE_900)/atb_tile.lef $(TILE_900_LIBS): \
+  private export PERIOD_PS := $(GRADE_PERIOD_PS)
+
+# The top of the grade is implemented anew from the grade's RTL at the grade's period, on the released floorplan,
+# over the grade's tile.
+TOP_900 := build/atb_top_900
+GRADE_TOP_RTL := $(addprefix $(GRADE_SOURCE)/,$(TOP_RTL))
+GRADE_SYNTH_MARGIN := 0
+
+$(TILE_900)/pin_order.txt: $(TILE)/pin_order.txt
+	cp $< $@
+
+$(TOP_900)/synth.stamp: $(GRADE_SOURCE)/patched
+$(eval $(call top_rules,$(TOP_900),$(TILE_900),$(GRADE_TOP_RTL),$(GRADE_SYNTH_MARGIN),period=$(GRADE_PERIOD_PS)))
+
+TOP_900_STAGES := $(addprefix $(TOP_900)/,synth.v floorplan.odb place.odb cts.odb grt.odb route.odb atb_top_full.lef \
+  atb_top_ss.lib atb_top_tt.lib atb_top_ff.lib)
+$(TOP_900_STAGES): private export PERIOD_PS := $(GRADE_PERIOD_PS)
+$(TOP_900_STAGES): private export TILE_BUILD := $(TILE_900)
+
+top-900-synth: $(TOP_900)/synth.v
+top-900-place: $(TOP_900)/place.odb
+top-900-grt: $(TOP_900)/grt.odb
+top-900-route: $(TOP_900)/route.odb
+top-900: $(TOP_900)/atb_top.gds $(TOP_900)/atb_top.lef
+
+signoff-tile-900: tile-900
+	$(SIGNOFF) run signoff/atb_tile_900.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 HANDOFF := build/handoff

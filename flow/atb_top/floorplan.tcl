@@ -53,7 +53,7 @@ foreach x [lrange $column_x 1 end] {
 # Each query SRAM stands in the spine of its column with its pin edge under the tile pins of the query bits,
 # whose places the tile's floorplan wrote.
 set query_pins {}
-set order_file [open build/atb_tile/pin_order.txt]
+set order_file [open $tile_build/pin_order.txt]
 foreach line [split [read $order_file] \n] {
   if {[string match {bc_q\[*} $line]} {
     lappend query_pins [lindex $line 1]

@@ -1,8 +1,10 @@
 # LIBRARIES
+# The tile's views come from its build folder: the released tile's, or the one that TILE_BUILD names.
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/atb_tile"}]
 set cell_libs [concat [cell_libs LVT $corner] [cell_libs SLVT $corner]]
 set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram_256x64.lef \
-  $platform/lef/fakeram7_256x32.lef build/atb_tile/atb_tile.lef]
-set macro_libs [list build/atb_tile/atb_tile_[string tolower $corner].lib $platform/lib/NLDM/fakeram7_256x256.lib \
+  $platform/lef/fakeram7_256x32.lef $tile_build/atb_tile.lef]
+set macro_libs [list $tile_build/atb_tile_[string tolower $corner].lib $platform/lib/NLDM/fakeram7_256x256.lib \
   $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
