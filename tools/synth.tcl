@@ -14,6 +14,10 @@ read_rtl -top $level {*}$::env(SYNTH_RTL)
 
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
+# Constraints that only the stages before the clock tree read, where a level names them
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
+}
 set_clock_uncertainty -setup [expr {37 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
 
 # The equivalence check reads the inner stages as hints; they leave the netlist as it is.

@@ -36,10 +36,11 @@ GDS_LEFS := $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 CELL_GDS := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_INPUTS := tools/tools.mk $(GDS_LEFS) $(CELL_GDS)
 
-# synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps, build folder if not the level's
+# synthesize LEVEL, RTL, extra Liberty and LEF (macros last), setup margin in ps, build folder if not the level's,
+# constraints read after the level's own
 define synthesize
 	mkdir -p $(or $(6),build/$(1))
-	THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(3)" SYNTH_LEFS="$(SYNTH_LEFS) $(4)" \
+	THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(3)" SYNTH_LEFS="$(SYNTH_LEFS) $(4)" SYNTH_EXTRA_SDC="$(7)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(5) \
 	SYNTH_RTL="$(2)" $(SYNTH) tools/synth.tcl $(1) $(or $(6),build/$(1)) > $(or $(6),build/$(1))/synth.log 2>&1 \
 	  || { tail -20 $(or $(6),build/$(1))/synth.log; exit 1; }
