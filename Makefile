@@ -99,21 +99,22 @@ $(TILE)/views.stamp: $(TILE)/route.odb always
 $(TILE)/atb_tile.lef $(TILE_LIBS) &: $(TILE)/views.stamp
 	$(call views,atb_tile)
 
-# top_rules BUILD, TILE BUILD, RTL, SYNTHESIS MARGIN, SETTINGS: the top's stages from synthesis to its abstract, in
-# its build folder, over the tile's views in the tile's folder. The settings join every stamp.
+# top_rules BUILD, TILE BUILD, RTL, SYNTHESIS MARGIN, SETTINGS, PRE-TREE CONSTRAINTS: the top's stages from
+# synthesis to its abstract, in its build folder, over the tile's views in the tile's folder. The settings join every
+# stamp. The pre-tree constraints, if any, are read by synthesis and by the layout's stages before the tree.
 define top_rules
 $(1)/synth.stamp: $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib $(2)/atb_tile_ff.lib \
   $(2)/pin_order.txt always
 	@scripts/stamp.sh $$@ $(3) constraints/atb_top.sdc $(SYNTH_INPUTS) $(2)/atb_tile_ss.lib \
-	  $(2)/atb_tile.lef margin=$(4) $(5)
+	  $(2)/atb_tile.lef margin=$(4) $(5) $(6)
 
 $(1)/synth.v: $(1)/synth.stamp
-	$$(call synthesize,atb_top,$(3),$(2)/atb_tile_ss.lib $(SRAM_LIBS),$(SRAM_LEFS) $(2)/atb_tile.lef,$(4),$(1))
+	$$(call synthesize,atb_top,$(3),$(2)/atb_tile_ss.lib $(SRAM_LIBS),$(SRAM_LEFS) $(2)/atb_tile.lef,$(4),$(1),$(6))
 
 $(1)/floorplan.stamp: $(1)/synth.v $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/pin_order.txt always
 	@scripts/stamp.sh $$@ $(1)/synth.v constraints/atb_top.sdc $(PNR_INPUTS) flow/floorplan.tcl \
 	  flow/atb_top/setup.tcl flow/atb_top/floorplan.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
-	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5) $(6)
 
 $(1)/floorplan.odb: $(1)/floorplan.stamp
 	$$(call place_and_route,atb_top,floorplan,$(1))
@@ -121,7 +122,7 @@ $(1)/floorplan.odb: $(1)/floorplan.stamp
 $(1)/place.stamp: $(1)/floorplan.odb always
 	@scripts/stamp.sh $$@ $(1)/floorplan.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/place.tcl \
 	  flow/report.tcl flow/atb_top/setup.tcl flow/image.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
-	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5) $(6)
 
 $(1)/place.odb: $(1)/place.stamp
 	$$(call place_and_route,atb_top,place,$(1))
@@ -131,7 +132,7 @@ $(1)/place.odb: $(1)/place.stamp
 $(1)/cts.stamp: $(1)/place.odb always
 	@scripts/stamp.sh $$@ $(1)/place.odb constraints/atb_top.sdc $(PNR_INPUTS) flow/cts.tcl flow/report.tcl \
 	  flow/atb_top/setup.tcl flow/atb_top/clock.tcl $(2)/atb_tile.lef $(2)/atb_tile_ss.lib $(2)/atb_tile_tt.lib \
-	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5)
+	  $(2)/atb_tile_ff.lib $(2)/pin_order.txt $(5) $(6)
 
 $(1)/cts.odb: $(1)/cts.stamp
 	$$(call place_and_route,atb_top,cts,$(1))
@@ -174,7 +175,7 @@ $(1)/atb_top.lef: $(1)/atb_top_full.lef $(1)/route.odb flow/abstract.py
 	$(PYTHON) flow/abstract.py $(1)/atb_top_full.lef $(1)/route.def $(TECH_LEF) $$@
 endef
 
-$(eval $(call top_rules,$(TOP),$(TILE),$(TOP_RTL),0,))
+$(eval $(call top_rules,$(TOP),$(TILE),$(TOP_RTL),0,,))
 
 # ECO OF THE RELEASED TOP
 # The released RTL and testbench stay as they are. The change is a set of patches, applied to a copy of both, and
@@ -333,12 +334,15 @@ $(TILE_900)/route.odb $(TILE_900)/atb_tile.gds $(TILE_900)/atb_tile.lef $(TILE_9
 TOP_900 := build/atb_top_900
 GRADE_TOP_RTL := $(addprefix $(GRADE_SOURCE)/,$(TOP_RTL))
 GRADE_SYNTH_MARGIN := 0
+GRADE_SETTINGS := period=$(GRADE_PERIOD_PS)
+# What the built tree costs some paths, which synthesis and placement with ideal clocks would not see
+GRADE_PRE_TREE := constraints/atb_top_pre_tree.sdc
 
 $(TILE_900)/pin_order.txt: $(TILE)/pin_order.txt
 	cp $< $@
 
 $(TOP_900)/synth.stamp: $(GRADE_SOURCE)/patched
-$(eval $(call top_rules,$(TOP_900),$(TILE_900),$(GRADE_TOP_RTL),$(GRADE_SYNTH_MARGIN),period=$(GRADE_PERIOD_PS)))
+$(eval $(call top_rules,$(TOP_900),$(TILE_900),$(GRADE_TOP_RTL),$(GRADE_SYNTH_MARGIN),$(GRADE_SETTINGS),$(GRADE_PRE_TREE)))
 
 TOP_900_STAGES := $(addprefix $(TOP_900)/,synth.v floorplan.odb place.odb cts.odb grt.odb route.odb atb_top_full.lef \
   atb_top_ss.lib atb_top_tt.lib atb_top_ff.lib)

@@ -71,6 +71,10 @@ proc read_tree_stage {stage} {
 proc read_constraints {{mode func}} {
   set ::SIGNOFF_MODE $mode
   read_sdc constraints/$::level.sdc
+  # A level may name constraints that hold only until the tree is built, for what ideal clocks do not show.
+  if {$mode eq "func" && ![info exists ::clock_tree_built] && [info exists ::pre_tree_sdc]} {
+    read_sdc $::pre_tree_sdc
+  }
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
   }
@@ -286,6 +290,63 @@ proc column_walk {flops width} {
   return $ordered
 }
 
+# A level that sets scan_port_stages puts a register of its own at both ends of each lower level's chain, the one
+# nearest the scan port, so that no path runs from a scan port across the block to a lower level's chain in one
+# cycle. The chain's port then reaches that register's SI, and its output the lower level's scan pin; at the end
+# the lower level's scan output reaches the register's SI and its output the port. Returns the flops left for the
+# level's own chains.
+proc scan_port_stages {flops} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $bterm -> direction bit]} continue
+    set port [$block findBTerm $bterm]
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set lower {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend lower $iterm
+      }
+    }
+    if {[llength $lower] != 1} continue
+    set box [$port getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach flop $flops {
+      lassign $flop inst x y
+      if {[dict exists $taken [$inst getName]]} continue
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "no register is left for the stage of $bterm"
+    }
+    set inst [lindex $best 0]
+    dict set taken [$inst getName] 1
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $output
+    }
+    set pin [lindex $lower 0]
+    if {$direction eq "in"} {
+      $pin disconnect
+      $pin connect $output
+      [$inst findITerm SI] connect $net
+    } else {
+      $port disconnect
+      [$inst findITerm SI] connect $net
+      $port connect $output
+    }
+  }
+  puts "scan port stages: [dict size $taken] registers"
+  return [lmap flop $flops {expr {[dict exists $taken [[lindex $flop 0] getName]] ? [continue] : $flop}}]
+}
+
 # Chains are stitched by a serpentine walk over the placed flops, in bands across the block, and each chain runs
 # from a scan_in bit that nothing reads yet to the scan_out bit of the same index. Bits that lower levels use
 # are left as they are.
@@ -310,6 +371,9 @@ proc stitch_scan_chains {chains} {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
+  }
+  if {[info exists ::scan_port_stages] && $::scan_port_stages} {
+    set flops [scan_port_stages $flops]
   }
   set count [llength $flops]
   if {[info exists ::scan_column_width]} {

@@ -50,3 +50,13 @@ set hold_margin 5
 # Global routing already takes the reserved M7 tracks off through their blockages, so M7 gets no adjustment.
 set route_adjustments {}
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# THE 900 MHZ GRADE
+# Its layout runs with PERIOD_PS at the grade's period, and takes these settings on top of the released top's.
+if {[info exists ::env(PERIOD_PS)] && $::env(PERIOD_PS) != 1250} {
+  # Each tile chain starts and ends at a register of the top beside its scan port. In the functional mode the
+  # scan ports keep 680 ps outside, which leaves no time to cross the die to a tile's chain in the same cycle.
+  set scan_port_stages 1
+  # What the built tree costs the ready output and the fabric's beat gate, taken up front until it stands
+  set pre_tree_sdc constraints/atb_top_pre_tree.sdc
+}
