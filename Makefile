@@ -14,7 +14,8 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
 	top-cts top-grt top-route top-gds top top-views eco eco-views eco-flat-timing eco-check-slvt \
 	eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation signoff-eco handoff test signoff function-tile function-top function-eco eco-bench-sim eco-bench-verilator \
-	eco-refusal-test signoff-tile signoff-top grade-sta tile-900 signoff-tile-900 top-900-synth top-900-place top-900-grt \
+	eco-refusal-test signoff-tile signoff-top grade-sta tile-900 signoff-tile-900 signoff-top-900 flat-timing-900 check-slvt-900 \
+	scan-shift-900 reset-x-900 timing-classes-900 check-floorplan-900 check-reservation-900 top-900-synth top-900-place top-900-grt \
 	top-900-route top-900 \
 	adder-proof
 
@@ -355,8 +356,29 @@ top-900-grt: $(TOP_900)/grt.odb
 top-900-route: $(TOP_900)/route.odb
 top-900: $(TOP_900)/atb_top.gds $(TOP_900)/atb_top.lef
 
+# The project's checks on the grade's whole block, each in a folder of its own, at the grade's period. They read the
+# layouts as they stand.
+GRADE_CHECKS := build/checks_900
+GRADE_CHECK_FLAGS := CHECKS=$(GRADE_CHECKS) TOP_BUILD=$(TOP_900) TILE_BUILD=$(TILE_900) CHECK_SOURCE=$(GRADE_SOURCE) \
+  PERIOD_PS=$(GRADE_PERIOD_PS)
+
+flat-timing-900 check-slvt-900 scan-shift-900 reset-x-900 timing-classes-900: %-900:
+	$(MAKE) --no-print-directory $* $(GRADE_CHECK_FLAGS)
+
+check-floorplan-900:
+	$(call check_floorplan,atb_tile,$(TILE_900)/route.def,)
+	$(call check_floorplan,atb_top,$(TOP_900)/route.def,$(SRAM_LEFS) $(TILE_900)/atb_tile.lef)
+
+check-reservation-900:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(TOP_900)/route.def \
+	  RESERVATION_GDS=$(TOP_900)/atb_top.gds RESERVATION_LEF=$(TOP_900)/atb_top.lef
+
 signoff-tile-900: tile-900
 	$(SIGNOFF) run signoff/atb_tile_900.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The grade's top is signed off after its tile, whose run the levels check reads.
+signoff-top-900: top-900
+	$(SIGNOFF) run signoff/atb_top_900.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 HANDOFF := build/handoff

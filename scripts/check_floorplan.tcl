@@ -115,8 +115,8 @@ if {[llength $plain_flops]} {
   pass "all $scan_flops flops are scan flops"
 }
 
-# The next stage of a chain behind a net, through buffers and inverters: {flop INST}, {port NAME}, {block INST}
-# for a scan input of a lower level, or an empty list.
+# The next stage of a chain behind a net, through buffers and inverters: {flop INST}, {port NAME},
+# {block INST PIN} for a scan input of a lower level, or an empty list.
 proc chain_sink {net} {
   set front [list $net]
   set seen {}
@@ -133,7 +133,7 @@ proc chain_sink {net} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* [$master getName]] && $pin eq "SI"} { return [list flop $inst] }
-      if {[$master isBlock] && [string match scan_in* $pin]} { return [list block $inst] }
+      if {[$master isBlock] && [string match scan_in* $pin]} { return [list block $inst $pin] }
       if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { lappend front [$output getNet] }
@@ -144,20 +144,27 @@ proc chain_sink {net} {
   return {}
 }
 
-# Flops from a scan input to a scan output; -1 where the chain ends elsewhere, -2 where it enters a lower level.
+# This level's flops from a scan input to a scan output, and whether the chain passes through a lower level (whose
+# own flops are counted by that level's check), or -1 where the chain ends elsewhere. A chain leaves a lower level
+# at the scan output of the same index as the scan input that it entered.
 proc chain_length {bterm} {
   set net [$bterm getNet]
   set length 0
+  set lower 0
   while {1} {
-    lassign [chain_sink $net] kind object
+    lassign [chain_sink $net] kind object pin
     switch -- $kind {
       flop {
         incr length
         if {$length > 100000} { return -1 }
         set net [[$object findITerm QN] getNet]
       }
-      port { return $length }
-      block { return -2 }
+      port { return [list $length $lower] }
+      block {
+        if {$lower || ![regexp {^scan_in\[(\d+)\]$} $pin -> bit]} { return -1 }
+        set lower 1
+        set net [[$object findITerm "scan_out\[$bit\]"] getNet]
+      }
       default { return -1 }
     }
   }
@@ -165,16 +172,21 @@ proc chain_length {bterm} {
 
 set chained 0
 set chains 0
+set lower_chains 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
-  set length [chain_length $bterm]
-  if {$length == -2} continue
-  if {$length < 0} {
+  set result [chain_length $bterm]
+  if {$result == -1} {
     fail "the chain from [$bterm getName] does not reach a scan output"
     continue
   }
-  incr chains
+  lassign $result length lower
   incr chained $length
+  if {$lower} {
+    incr lower_chains
+    continue
+  }
+  incr chains
   if {$length > 300} {
     fail "the chain from [$bterm getName] holds $length flops, over 300"
   }
@@ -182,9 +194,9 @@ foreach bterm [$block getBTerms] {
 if {$chains == 0} {
   fail "no scan chain is stitched"
 } elseif {$chained != $scan_flops} {
-  fail "$chains chains hold $chained of the $scan_flops scan flops"
+  fail "$chains chains and $lower_chains through a lower level hold $chained of the $scan_flops scan flops"
 } else {
-  pass "$chains chains hold all $scan_flops scan flops"
+  pass "$chains chains and $lower_chains through a lower level hold all $scan_flops scan flops"
 }
 
 if {$level eq "atb_tile"} {
