@@ -14,7 +14,7 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	check-floorplan check-reservation tile-early top-early clean tile-cts tile-grt tile-route tile-gds tile \
 	top-cts top-grt top-route top-gds top top-views eco eco-views eco-flat-timing eco-check-slvt \
 	eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation signoff-eco handoff test signoff function-tile function-top function-eco eco-bench-sim eco-bench-verilator \
-	eco-refusal-test signoff-tile signoff-top grade-sta tile-900 signoff-tile-900 signoff-top-900 flat-timing-900 check-slvt-900 \
+	eco-refusal-test signoff-tile signoff-top grade-sta grade-test tile-900 signoff-tile-900 signoff-top-900 flat-timing-900 check-slvt-900 \
 	scan-shift-900 reset-x-900 timing-classes-900 check-floorplan-900 check-reservation-900 top-900-synth top-900-place top-900-grt \
 	top-900-route top-900 \
 	adder-proof
@@ -383,16 +383,14 @@ signoff-top-900: top-900
 # HAND-OFF
 HANDOFF := build/handoff
 
-# handoff_level LEVEL: the views of one level, with an SDC for each mode
+# handoff_level LEVEL, BUILD FOLDER, HAND-OFF FOLDER, PERIOD IN PS: the views of one level, with an SDC for each mode
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	cp build/$(1)/$(1).gds build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib \
-	  $(HANDOFF)/$(1)
-	cp build/$(1)/route.v $(HANDOFF)/$(1)/$(1).v
-	cp build/$(1)/route.spef $(HANDOFF)/$(1)/$(1).spef
-	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc func build/$(1)/port_reference.txt $(HANDOFF)/$(1)/$(1)_func.sdc
-	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc shift build/$(1)/port_reference.txt \
-	  $(HANDOFF)/$(1)/$(1)_shift.sdc
+	mkdir -p $(HANDOFF)/$(3)
+	cp $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF)/$(3)
+	cp $(2)/route.v $(HANDOFF)/$(3)/$(1).v
+	cp $(2)/route.spef $(HANDOFF)/$(3)/$(1).spef
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc func $(2)/port_reference.txt $(HANDOFF)/$(3)/$(1)_func.sdc $(4)
+	$(PYTHON) scripts/mode_sdc.py constraints/$(1).sdc shift $(2)/port_reference.txt $(HANDOFF)/$(3)/$(1)_shift.sdc $(4)
 endef
 
 # scan_chain_list LEVEL: the chains traced in the routed layout, added to the list
@@ -404,7 +402,7 @@ endef
 
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
-handoff: tile top top-views eco eco-views check-slvt eco-check-slvt
+handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
 	done
@@ -412,9 +410,13 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt
 	  [ $(ECO_CHECKS)/loop_report.rpt -nt $$layout ] \
 	    || { echo "the changed top's loop report is older than $$layout: make eco-flat-timing"; exit 1; }; \
 	done
+	@for layout in $(TILE_900)/route.odb $(TOP_900)/route.odb; do \
+	  [ $(GRADE_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "the grade's loop report is older than $$layout: make flat-timing-900"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
-	$(call handoff_level,atb_tile)
-	$(call handoff_level,atb_top)
+	$(call handoff_level,atb_tile,$(TILE),atb_tile,1250)
+	$(call handoff_level,atb_top,$(TOP),atb_top,1250)
 	cp $(TILE)/pin_order.txt $(HANDOFF)/atb_tile_pin_order.txt
 	cp build/checks/loop_report.rpt build/checks/slvt.rpt $(HANDOFF)
 	$(call scan_chain_list,atb_tile)
@@ -426,10 +428,19 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt
 	cp $(ECO)/route.v $(HANDOFF)/atb_top_eco/atb_top.v
 	cp $(ECO)/route.spef $(HANDOFF)/atb_top_eco/atb_top.spef
 	$(PYTHON) scripts/mode_sdc.py constraints/atb_top.sdc func $(ECO)/port_reference.txt \
-	  $(HANDOFF)/atb_top_eco/atb_top_func.sdc
+	  $(HANDOFF)/atb_top_eco/atb_top_func.sdc 1250
 	$(PYTHON) scripts/mode_sdc.py constraints/atb_top.sdc shift $(ECO)/port_reference.txt \
-	  $(HANDOFF)/atb_top_eco/atb_top_shift.sdc
+	  $(HANDOFF)/atb_top_eco/atb_top_shift.sdc 1250
 	cp $(ECO_CHECKS)/loop_report.rpt $(ECO_CHECKS)/slvt.rpt $(HANDOFF)/atb_top_eco
+	$(call handoff_level,atb_tile,$(TILE_900),atb_tile_900,$(GRADE_PERIOD_PS))
+	$(call handoff_level,atb_top,$(TOP_900),atb_top_900,$(GRADE_PERIOD_PS))
+	cmp $(HANDOFF)/atb_tile_900/atb_tile.lef $(HANDOFF)/atb_tile/atb_tile.lef
+	cmp $(HANDOFF)/atb_top_900/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(GRADE_CHECKS)/loop_report.rpt $(GRADE_CHECKS)/slvt.rpt $(HANDOFF)/atb_top_900
+	grep -v '^atb_top ' $(HANDOFF)/scan_chains.txt > $(HANDOFF)/atb_top_900/scan_chains.txt
+	LEVEL=atb_top DEF=$(TOP_900)/route.def OUT=$(HANDOFF)/atb_top_900/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/scan_chains.tcl \
+	  > build/checks/handoff_scan_atb_top_900.log 2>&1 || { tail -5 build/checks/handoff_scan_atb_top_900.log; exit 1; }
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -468,12 +479,13 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # simulator under eco-bench-sim. eco-bench-verilator, which adds the lane checks in Verilator and takes five
 # minutes to build, runs outside CI.
 TEST_TARGETS := model-test function-tile function-top function-eco bench-sim bench-verilator refusal-test \
-  eco-bench-sim eco-refusal-test adder-proof survivors \
+  eco-bench-sim eco-refusal-test grade-test adder-proof survivors \
   tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views eco eco-views flat-timing check-slvt eco-flat-timing eco-check-slvt handoff signoff-tile \
-  signoff-top signoff-eco check-floorplan check-reservation scan-shift reset-x eco-check-floorplan \
-  eco-check-reservation eco-scan-shift eco-reset-x
+SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 flat-timing check-slvt eco-flat-timing eco-check-slvt \
+  flat-timing-900 check-slvt-900 handoff signoff-tile signoff-top signoff-eco signoff-tile-900 signoff-top-900 \
+  check-floorplan check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift \
+  eco-reset-x check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
@@ -498,6 +510,20 @@ function-eco: $(ECO_SOURCE)/patched
 	$(SIGNOFF) run signoff/atb_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_eco
 
 ECO_SIM_FLAGS := SIM_SOURCE=$(ECO_SOURCE)/ SIM_DESIGN=designs/atb_top_eco.json SIM_BUILD=build/sim_eco
+
+# The grade's RTL is release 1.1's unless grade900/ holds a timing patch. Only then do its bench, refusal test and
+# function checks run here; otherwise release 1.1's, which eco-bench-sim, eco-refusal-test and function-eco run,
+# are the grade's.
+GRADE_SIM_FLAGS := SIM_SOURCE=$(GRADE_SOURCE)/ SIM_DESIGN=designs/atb_top_900.json SIM_BUILD=build/sim_900
+
+grade-test: $(GRADE_SOURCE)/patched $(ECO_SOURCE)/patched
+	@if diff -r -q $(ECO_SOURCE)/rtl $(GRADE_SOURCE)/rtl > /dev/null; then \
+	  echo "GRADE TEST: the grade's RTL equals release 1.1's, whose bench and checks run in eco-bench-sim," \
+	    "eco-refusal-test and function-eco"; \
+	else \
+	  $(MAKE) --no-print-directory bench-sim refusal-test $(GRADE_SIM_FLAGS) && \
+	  $(SIGNOFF) run signoff/atb_top_900.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_900; \
+	fi
 
 eco-bench-sim eco-bench-verilator eco-refusal-test: eco-%: $(ECO_SOURCE)/patched
 	$(MAKE) --no-print-directory $* $(ECO_SIM_FLAGS)

@@ -1,9 +1,19 @@
 import re
 import sys
 
-source, mode, reference_file, out_file = sys.argv[1:]
+# usage: mode_sdc.py SOURCE MODE REFERENCE OUT [PERIOD_PS]
+source, mode, reference_file, out_file = sys.argv[1:5]
+period = sys.argv[5] if len(sys.argv) > 5 else None
 text = open(source).read()
 reference = open(reference_file).read().strip()
+
+# The functional period is chosen by one block that reads PERIOD_PS, which is replaced by the grade's period where
+# one is given, and kept as it stands otherwise.
+period_choice = re.compile(r"^if \{!\[info exists PERIOD_PS\]\} \{\n.*?\n\}\n", re.M | re.S)
+if len(period_choice.findall(text)) != 1:
+    sys.exit(f"mode_sdc: {source} does not choose PERIOD_PS in one block")
+if period is not None:
+    text = period_choice.sub(f"set PERIOD_PS {int(period)}\n", text)
 
 # The mode is chosen by the first block that sets SIGNOFF_MODE, which is replaced by the fixed mode.
 choice = re.compile(r"^if \{!\[info exists SIGNOFF_MODE\]\} \{\n.*?\n\}\n", re.M | re.S)
@@ -19,5 +29,6 @@ if len(helper.findall(text)) != 1 or not arrival.search(text) or not reference.s
 text = helper.sub("", text)
 text = arrival.sub("{" + reference + "}", text)
 with open(out_file, "w") as sdc:
-    sdc.write(f"# Written by make handoff from {source} with the mode fixed to {mode}\n")
+    fixed = f"the mode fixed to {mode}" + (f" and the period to {int(period)} ps" if period is not None else "")
+    sdc.write(f"# Written by make handoff from {source} with {fixed}\n")
     sdc.write(text)
