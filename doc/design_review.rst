@@ -217,3 +217,79 @@ patch was made (C1 to C4). The runs named below are those of the changed top's t
      - minor
      - All four now describe the cut.
      - Not a test: the interface specification and the specification as they stand
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+The grade's plan was reviewed twice. A first reading of the plan and its limits, before any path was timed, gave
+G1 to G3. The plan of run grade900-sta-1 was then worked through against the budgets and the early layouts, with
+the paths timed again in the sign-off command's timer as well as in the flat check, by a reviewer who had no part
+in it (R1 to R3). Runs named below are run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1 The ready path cannot be retimed and reads about -18 ps
+     - The stream's 444 ps each way leave 185 ps from the stream inputs to ``te_req_ready``. Release 1.1's gates
+       read -18.1 ps flat at 1111 ps. The path is port to port, so no register can be moved into it.
+     - serious
+     - All seven gates of release 1.1's worst ready path were already SLVT, so a threshold swap had nothing left
+       to give. The top was implemented anew with pre-tree constraints that set the ready output's budget 60 ps
+       later until the tree is built, so that synthesis and placement build the logic for what the tree's OCV
+       leaves (an inverter, an OA331 and an AND2x4 between the port buffers). No timing patch.
+     - Flat setup of ``te_req_ready``: -18.1 ps (grade900-sta-1), -36.9 ps (top900-1), +0.7 ps (top900-2)
+   * - G2 The tile has no area for the loop's 60 ps beyond threshold swaps
+     - The loop needs about 60 ps. Swaps of about 18% a cell would have to cover about 320 ps of LVT delay on
+       every near-critical path of 16 lanes, against an SLVT room of about 265 cells a lane, with hold watched.
+     - serious
+     - Counted before the ECO: 1,640 LVT cells on loop paths within 60 ps of the worst, at most 227 in one lane,
+       so the room suffices in every lane. The ECO swapped 384 cells, with registers and the clock tree held and
+       hold at FF read after the swaps.
+     - The count in grade900-sta-1; tile900-eco-1 (loop +65.3 ps, hold +14.2 ps at tile level); flat loop +65.3 ps
+       and flat hold +8.3 ps in top900-2
+   * - G3 Scaling the fabric budget eased a requirement
+     - At 54.4% of the period the fabric ports would have had 604 ps each way, 76 ps the chip cannot give back.
+     - serious
+     - The grade's limits keep 680 ps for ``fab_*`` and the other functional ports; the constraints keep 680 ps
+       at every period.
+     - The fabric class: -52.6 ps (grade900-sta-1), -11.6 ps (top900-1), +41.1 ps (top900-2); the grade's
+       sign-off timing of the fabric ports
+   * - R1 The ready path's miss is partly the flat check's own pessimism
+     - On the same layouts, the flat check reads ``te_req_bank`` to ``te_req_ready`` at -18.1 ps and the timer
+       of the sign-off command at +37.0 ps. The flat check counts the input budget from the reference register's
+       late clock arrival (400.0 ps) and the output budget from its early one (345.3 ps), with no reconvergence
+       credit on that register; the sign-off command's timer counts both from one arrival. The 55 ps apply to
+       every path whose two ends count from the reference. A shorter top tree cannot win them back, since 191 ps
+       of the reference's 401 ps are the frozen tile's own insertion.
+     - serious
+     - The flat check keeps its stricter reading on purpose, as the project's own margin: the grade meets it
+       (+0.7 ps, top900-2). The specification and the README say that the flat check is about 55 ps stricter
+       than sign-off on such paths, and the run records give both figures. The fallback timing patch of the plan
+       was not needed and is not made.
+     - Flat timing and the sign-off command's timer on the same layout in top900-2
+   * - R2 Repair cannot close the scan ports in the functional mode, and their fix changes the test ports
+     - The scan ports keep 680 ps outside in the functional mode. The chain ends in the far tiles lie 370 to
+       390 um from their ports, 48 um of that over the south tile row, where no repeater can stand; run top900-1
+       read -105.2 ps with 30 endpoints failing. The fix taken, a top register at both ends of each tile chain,
+       makes the tile chains 275 flops at the top, so their data reach ``scan_out`` two shift cycles later than
+       in release 1.1.
+     - serious
+     - The grade's one change at a port, in test mode only, stated in the integration notes, the hand-off chain
+       list and the specification: tile chains of 275 flops with a top register at each end. Function and every
+       functional port's cycle are unchanged. The top's own chains are stitched anew in any new top layout, so
+       release 1.1's test patterns are regenerated for the grade in any case.
+     - ``make scan-shift-900`` through all 76 chains (238 to 275 flops), ``make check-floorplan-900`` (chain
+       lengths at most 300), the scan class in every top run of the grade
+   * - R3 The beat gate's enable cannot be placed by the south pins
+     - ``fab_in_valid`` enters inside the outline of tile 3, so about 49 um of wire before its first cell is
+       fixed.
+     - minor
+     - The plan's placement statement is replaced by the pre-tree constraint on ``fab_in_valid`` (140 ps later
+       until the tree is built), which took the class from -11.6 ps to +41.1 ps.
+     - Flat timing of ``fab_in_valid`` to the beat gate's enable in every top run

@@ -829,3 +829,36 @@ released top's routed database rather than a new layout.
 - New cells are placed where the old cones stood, legalized with every released cell locked, and routed. Repair
   may change only new cells and nets, and the released cells on them. The tiles, SRAMs, pins, clock tree and every
   released cell stay in place, which the sign-off command's frozen check confirms against the released layout.
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1 closed at 1.111 ns, with the same function and the same cycle at every functional port,
+in the same outlines with the same pins. It is built beside the 800 MHz releases, which stay as they are: the
+levels ``atb_tile_900`` and ``atb_top_900`` keep the cells ``atb_tile`` and ``atb_top``.
+
+- The period comes from one variable: the constraints read ``PERIOD_PS`` (1250 unless set), and the grade's
+  configurations, flow and checks set it to 1111. The stream's budgets are 40% of the period each way (444 ps),
+  the tile's spine ports likewise; the fabric, reset and scan ports keep 680 ps, since the fabric crosses the core
+  in wire and repeaters. The ready output's path from the stream inputs has 1111 - 444 - 444 - 37 = 185 ps.
+- The tile is the released routed tile with 384 LVT cells on late paths swapped for their SLVT twins, which have
+  the same footprint and pins: no cell is added, removed or moved and no wire changes, so its abstract is release
+  1.0's. The accumulate loop keeps +65.3 ps, tile-level and flat (runs tile900-eco-1, top900-2).
+- The top is implemented anew from release 1.1's RTL at 1111 ps on the released floorplan. No timing patch was
+  needed: synthesis and repair at the grade's clock close the probability pipeline and the post-processing, and
+  dS stays at 11 edges.
+- Constraints read only until the clock tree is built (``constraints/atb_top_pre_tree.sdc``) take up front what
+  the tree costs two paths that ideal clocks do not show: the ready output's budget is set 60 ps later (the OCV of
+  the budgets' reference register) and ``fab_in_valid``'s 140 ps later (the beat gate's clock runs ahead of the
+  registers). Sign-off and the layout from the tree on read ``constraints/atb_top.sdc`` alone.
+- Scan, the grade's one change at a port, in test mode only: each tile chain starts and ends at a top register
+  beside its scan port, so the tile chains are 275 flops at the top (273 in the tile and one top register at each
+  end), and the top's own 12 chains hold the other 2,955 registers. In the functional mode the scan ports keep
+  680 ps outside, which left no time to cross the die to a far tile's chain in one cycle (run top900-1). Test
+  patterns are regenerated for any new top layout in any case, since the top's chains are stitched by location.
+
+The flat check is stricter than the sign-off command's timer on paths whose two budgets both count from the
+reference register, such as the ready output: it counts the input budget from the reference's late clock arrival
+and the output budget from its early one, with no reconvergence credit, where sign-off's timer counts both from
+one arrival. That is about 55 ps at 1111 ps. The project keeps the stricter reading as its own margin; the grade
+meets it with +0.7 ps on the ready path, which sign-off's timer reads at +60.1 ps (run top900-2).

@@ -316,6 +316,42 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0
      - 0, SRAMs as black boxes
      - 34,100 cells; VDD 1.16%, VSS 0.96%; 271 added, 169 removed, 0 moved
+   * - grade900-sta-1
+     - tile and changed top, release 1.1
+     - flat timing at 1.111 ns, no layout change
+     - flat -128.0 (loop -20.4, ``te_req_ready`` -18.1)
+     - -18,203
+     - flat +7.0
+     - 
+     - 
+     - the plan of the 900 MHz grade
+   * - tile900-eco-1
+     - tile, 900 MHz grade
+     - threshold-swap ECO of the released routed tile, sign-off
+     - sign-off +12.6 (loop +65.3 at tile level)
+     - 0
+     - sign-off +14.1
+     - 
+     - 0
+     - 17,664 cells, 384 swapped, 6.2% SLVT; 0 added, removed or moved
+   * - top900-1
+     - top, 900 MHz grade
+     - route
+     - flat -105.1 (scan ports, ``te_req_ready``, beat gate)
+     - -1,038
+     - flat +7.7
+     - 1 edge at global route
+     - 0
+     - 33,649 cells, 14.7% SLVT
+   * - top900-2
+     - top, 900 MHz grade
+     - route, project checks
+     - flat +0.7 (``te_req_ready``; +60.1 in sign-off's timer)
+     - 0
+     - flat +8.3
+     - 1 edge at global route
+     - 0
+     - 35,479 cells, 14.8% SLVT
 
 Records of the runs that decided something:
 
@@ -344,3 +380,7 @@ Records of the runs that decided something:
 - `release-3 <release-3.rst>`_
 - `eco-1 <eco-1.rst>`_
 - `release-4 <release-4.rst>`_
+- `grade900-sta-1 <grade900-sta-1.rst>`_
+- `tile900-eco-1 <tile900-eco-1.rst>`_
+- `top900-1 <top900-1.rst>`_
+- `top900-2 <top900-2.rst>`_

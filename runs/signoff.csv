@@ -15,6 +15,22 @@ atb_tile,setup_slack_ns,0.118767
 atb_tile,synth_cells,15318
 atb_tile,timed_endpoints,11011
 atb_tile,wire_length_um,78112.5
+atb_tile_900,bench_drain_cycles,154
+atb_tile_900,bench_ds_latency_cycles,11
+atb_tile_900,bench_late_drain_cycles,150
+atb_tile_900,bench_pass_cycles,256
+atb_tile_900,cell_area_um2,2413.82
+atb_tile_900,core_area_um2,4213.47
+atb_tile_900,die_area_um2,4363.65
+atb_tile_900,excepted_endpoints,0
+atb_tile_900,exceptions,1
+atb_tile_900,hold_slack_ns,0.014124
+atb_tile_900,period_ns,1.111
+atb_tile_900,power_mw,3.19796
+atb_tile_900,setup_slack_ns,0.012617
+atb_tile_900,synth_cells,15318
+atb_tile_900,timed_endpoints,11011
+atb_tile_900,wire_length_um,78112.5
 atb_top,bench_drain_cycles,154
 atb_top,bench_ds_latency_cycles,11
 atb_top,bench_late_drain_cycles,150

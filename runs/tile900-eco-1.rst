@@ -81,10 +81,15 @@ added SLVT cost 0.0030 mW of leakage (+12%); the rest of the power's rise is the
 Sign-off
 --------
 
-``signoff run signoff/atb_tile_900.toml``: 29 checks passed, among them frozen 7/7 and goals 5/5 (cells added 0,
-removed 0, moved 0, nets rerouted 0), slack (setup +12.6 ps, hold +14.1 ps at 1.111 ns), drc 3/3, lvs 7/7,
-equiv 5/5, rtl 6/6, bench 15/15 with the grade's bench, mutants 2/2 and ir 2/2. The record check failed because
-runs/signoff.csv had no row for the level yet: that row comes with a run with ``--record``. The configuration's
+``signoff run signoff/atb_tile_900.toml --record``: **SIGNOFF PASS**, 29 passed (the kit has no antenna rules, the
+tile holds no macro, no view is rebuilt, and the record's 16 figures were written to ``runs/signoff.csv`` in this
+run). Among them: frozen 7/7 and goals 5/5 (cells added 0, removed 0, moved 0, nets rerouted 0), slack (setup
++12.6 ps, hold +14.1 ps at 1.111 ns), drc 3/3, lvs 7/7, equiv 5/5, rtl 6/6, bench 15/15 with the grade's bench
+(dS at 11 edges, 256 cycles a pass), gatesim 24/24, mutants 2/2, faults 2/2, power 3/3 and ir 2/2. A first run
+without ``--record`` had passed the same 29 and failed only the record check, for want of the rows. The
+configuration's frozen table:
+
+The configuration's
 frozen table:
 
 .. code-block:: toml
