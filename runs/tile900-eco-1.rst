@@ -89,9 +89,6 @@ run). Among them: frozen 7/7 and goals 5/5 (cells added 0, removed 0, moved 0, n
 without ``--record`` had passed the same 29 and failed only the record check, for want of the rows. The
 configuration's frozen table:
 
-The configuration's
-frozen table:
-
 .. code-block:: toml
 
    [frozen]
