@@ -338,6 +338,8 @@ proc scan_port_stages {flops} {
       $pin connect $output
       [$inst findITerm SI] connect $net
     } else {
+      # The lower level's output keeps its net, renamed, so that no net is named after a port it is not on.
+      $net rename "[$inst getName]_scan_stage"
       $port disconnect
       [$inst findITerm SI] connect $net
       $port connect $output
