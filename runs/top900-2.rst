@@ -120,3 +120,37 @@ the same netlists, parasitics and constraints (``sta`` 3.1.0, standalone):
 
 The ready logic between the port buffers is an inverter, an OA331x1 and an AND2x4 (73.9 ps); with the port
 buffers, 128.6 ps from pin to pin. The flat check's stricter reading stands as the project's own margin.
+
+Rebuilt with the scan stage nets renamed
+----------------------------------------
+
+The sign-off command's structure check then read 64 nets as fighting drivers: each tile's scan output kept its net,
+named after the top's scan port, while the port had moved to the stage register's output, so the written netlist
+named two nets alike. The stitching now renames that net (commit 0c77607), and the top was built again from the
+floorplan. Its figures moved by a few tenths of a picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the rename
+     - After it
+   * - route WNS, top view
+     - +3.1 ps
+     - +3.2 ps
+   * - flat setup at SS (``te_req_ready``)
+     - +0.7 ps
+     - +0.5 ps (sign-off's timer +60.2 ps)
+   * - flat hold at FF
+     - +8.3 ps
+     - +8.2 ps
+   * - loop
+     - +65.3 ps
+     - +65.3 ps
+   * - post-processing, probability pipeline, fabric
+     - +19.3, +20.6, +41.1 ps
+     - +19.6, +20.6, +41.3 ps
+
+The floorplan check, the scan shift through all 76 chains and the abstract (equal to release 1.0's) pass as
+before. ``signoff run --only structure,slack,clocks,electrical,constrained,sdc,corners,parasitics`` on this
+layout passed all eight groups.
