@@ -38,11 +38,15 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# The grade's scan stitching starts and ends each tile chain at a top register beside its scan port, so a tile's
+# scan inputs are driven by those registers rather than by the top's scan ports as in the RTL. With scan_en at 0 a
+# tile does not read its scan inputs (the tile's own equivalence check, with scan_en at 0 and its scan ports
+# inserted), so they are held at 0 in the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, each tile chain between two top registers beside its scan ports"
 
 # The abstract of the grade's top is the released one: same outline, pins and reserved tracks.
 [[rebuilt]]
