@@ -293,3 +293,8 @@ in it (R1 to R3). Runs named below are run records in ``runs/``.
      - The plan's placement statement is replaced by the pre-tree constraint on ``fab_in_valid`` (140 ps later
        until the tree is built), which took the class from -11.6 ps to +41.1 ps.
      - Flat timing of ``fab_in_valid`` to the beat gate's enable in every top run
+
+The first reading also noted two points of configuration. The sign-off power workload runs at the design
+description's period, so the grade's two designs give 1.111 ns, and the sign-off activity run of both grade
+levels starts the bench's workload with ``+period_ns=1.111``. The top's ``[[macro]] atb_tile`` names the grade
+tile's views and its run's report, and the levels check of the grade's top passed on that run (top900-2's layout).
