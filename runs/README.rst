@@ -352,6 +352,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 1 edge at global route
      - 0
      - 35,479 cells, 14.8% SLVT
+   * - release-5
+     - tile and top, 900 MHz grade
+     - release 1.2 from a clean checkout with releases 1.0 and 1.1, sign-off and the release runs
+     - sign-off tile +12.6, top +24.7 (flat +0.5, ``te_req_ready``)
+     - 0
+     - sign-off tile +14.1, top +7.5 (flat +8.2)
+     - 1 edge at global route
+     - 0, SRAMs as black boxes
+     - 35,482 cells; VDD 1.31%, VSS 1.15%; tile 384 swapped
 
 Records of the runs that decided something:
 
@@ -384,3 +393,4 @@ Records of the runs that decided something:
 - `tile900-eco-1 <tile900-eco-1.rst>`_
 - `top900-1 <top900-1.rst>`_
 - `top900-2 <top900-2.rst>`_
+- `release-5 <release-5.rst>`_

@@ -47,6 +47,22 @@ atb_top,setup_slack_ns,0.016812
 atb_top,synth_cells,17765
 atb_top,timed_endpoints,21660
 atb_top,wire_length_um,423028
+atb_top_900,bench_drain_cycles,154
+atb_top_900,bench_ds_latency_cycles,11
+atb_top_900,bench_late_drain_cycles,150
+atb_top_900,bench_pass_cycles,256
+atb_top_900,cell_area_um2,4262.04
+atb_top_900,core_area_um2,36394.1
+atb_top_900,die_area_um2,76363
+atb_top_900,excepted_endpoints,0
+atb_top_900,exceptions,1
+atb_top_900,hold_slack_ns,0.007454
+atb_top_900,period_ns,1.111
+atb_top_900,power_mw,96.0098
+atb_top_900,setup_slack_ns,0.024747
+atb_top_900,synth_cells,18103
+atb_top_900,timed_endpoints,21660
+atb_top_900,wire_length_um,430284
 atb_top_eco,bench_drain_cycles,154
 atb_top_eco,bench_ds_latency_cycles,11
 atb_top_eco,bench_late_drain_cycles,150

@@ -154,3 +154,7 @@ floorplan. Its figures moved by a few tenths of a picosecond:
 The floorplan check, the scan shift through all 76 chains and the abstract (equal to release 1.0's) pass as
 before. ``signoff run --only structure,slack,clocks,electrical,constrained,sdc,corners,parasitics`` on this
 layout passed all eight groups.
+
+The floorplan check, which now follows a chain through a tile, was seen failing on a bad input: the same routed
+top with the first stage register of ``scan_in[51]`` cut from its port gave "the chain from scan_in[51] does not
+reach a scan output" and "12 chains and 63 through a lower level hold 3081 of the 3083 scan flops".
