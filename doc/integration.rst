@@ -86,14 +86,13 @@ functional port. ``make handoff`` puts its views in ``build/handoff/atb_tile_900
   them and 21 ps among the registers at the ports; in flat timing at SS the tiles' registers sit at about
   400 ps. Slew at the clock pins is at most 29 ps at typical.
 - Power and drop, with the workload run at 1.111 ns and the SRAMs counted at 6.75 and 2.25 mW: the tile 3.20 mW
-  (2.84 mW at 1.25 ns in release 1.1), of which leakage 0.029 mW (0.026), and the block 96.0 mW (84.5 mW), of which the top's own cells leak
-  1.14 mW (1.11 mW). The 384 SLVT
-  cells of each tile add 0.003 mW of leakage a tile. Static drop from the bumps: tile 0.115% (limit 0.3%), top VDD
-  1.31% and VSS 1.15% (limit 1.7%).
+  (2.84 mW at 1.25 ns in release 1.1), of which leakage 0.029 mW (0.026), and the block 96.0 mW (84.5 mW), of
+  which the top's own cells leak 1.14 mW (1.11 mW). The 384 SLVT cells of each tile add 0.003 mW of leakage a
+  tile. Static drop from the bumps: tile 0.115% (limit 0.3%), top VDD 1.31% and VSS 1.15% (limit 1.7%).
 - Scan, the grade's one change at a port, in test mode only. Each tile chain starts and ends at a top register
   beside its scan port, so bits 0 to 63 are chains of 275 flops (273 in the tile and one top register at each
-  end), and the top's own chains, bits 64 to 75, hold 238 to 247 flops. ``build/handoff/atb_top_900/scan_chains.txt``
-  lists them. Test patterns are generated for the grade's layout.
+  end), and the top's own chains, bits 64 to 75, hold 238 to 247 flops.
+  ``build/handoff/atb_top_900/scan_chains.txt`` lists them. Test patterns are generated for the grade's layout.
 
 Outline and pins
 ----------------

@@ -1,5 +1,5 @@
 tile900-eco-1: the grade's tile as a threshold-swap ECO of the released routed tile
-==================================================================================
+===================================================================================
 
 ``make tile-900`` (``flow/eco_vt.tcl`` with the tile's ``flow/atb_tile/eco.tcl``), then ``signoff run
 signoff/atb_tile_900.toml``, on this checkout's build of the released tile (``make tile tile-views``, whose routed

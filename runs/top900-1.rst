@@ -1,5 +1,5 @@
 top900-1: the grade's top implemented at 1.111 ns, first layout
-================================================================
+===============================================================
 
 ``make top-900-route`` (the released top's stages through ``make``'s top template, in ``build/atb_top_900``) over
 the grade's tile of run tile900-eco-1, then ``make flat-timing timing-classes CHECKS=build/checks_900

@@ -1,5 +1,5 @@
 top900-2: the grade's top with scan port stages and pre-tree constraints
-=======================================================================
+========================================================================
 
 ``make top-900`` (commit dfdbaa5 and the checks' commits after it), then ``make flat-timing-900
 timing-classes-900 check-slvt-900 check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900``, over
