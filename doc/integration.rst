@@ -73,7 +73,8 @@ Release 1.2: the 900 MHz grade
 
 Release 1.2 is release 1.1 closed at 1.111 ns (900 MHz), with the same function and the same cycle at every
 functional port. ``make handoff`` puts its views in ``build/handoff/atb_tile_900`` and
-``build/handoff/atb_top_900``. Figures are from run release-5, which rebuilt the layouts of runs tile900-eco-1 and top900-2.
+``build/handoff/atb_top_900``. Figures are from run release-5, which rebuilt the layouts of runs tile900-eco-1
+and top900-2.
 
 - Pins and abstracts. No pin is added, moved or changed. The tile's and the top's LEFs are release 1.0's byte for
   byte (the build and the hand-off compare them), so the chip's floorplan and the drop-in of release 1.0 stand.
