@@ -16,7 +16,9 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	eco-scan-shift eco-reset-x eco-check-floorplan eco-check-reservation signoff-eco handoff test signoff function-tile function-top function-eco eco-bench-sim eco-bench-verilator \
 	eco-refusal-test signoff-tile signoff-top grade-sta grade-test tile-900 signoff-tile-900 signoff-top-900 flat-timing-900 check-slvt-900 \
 	scan-shift-900 reset-x-900 timing-classes-900 check-floorplan-900 check-reservation-900 top-900-synth top-900-place top-900-grt \
-	top-900-route top-900 \
+	top-900-route top-900 spare-plan tile-spare top-spare flat-timing-spare check-slvt-spare scan-shift-spare \
+	reset-x-spare check-floorplan-spare check-reservation-spare check-spares check-spares-tile check-spares-top \
+	signoff-tile-spare signoff-top-spare \
 	adder-proof
 
 all: tile top
@@ -380,6 +382,151 @@ signoff-tile-900: tile-900
 signoff-top-900: top-900
 	$(SIGNOFF) run signoff/atb_top_900.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# RELEASE 1.3: SPARE CELLS
+# Release 1.1 with islands of spare cells in its base layers, so that a later change can be made in the metal
+# layers alone. Each level's spares are an ECO of its released routed layout (flow/spares.tcl with the level's
+# flow/LEVEL/spares.tcl): no released cell moves, changes or goes. Shift-mode hold on the spare flops' chain links
+# is then repaired on the extracted layout (flow/spare_repair.tcl).
+TILE_SPARE := build/atb_tile_spare
+TOP_SPARE := build/atb_top_spare
+TILE_SPARE_LIBS := $(TILE_SPARE)/atb_tile_ss.lib $(TILE_SPARE)/atb_tile_tt.lib $(TILE_SPARE)/atb_tile_ff.lib
+TILE_SPARE_VIEWS := $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS) $(TILE_SPARE)/pin_order.txt
+SPARE_PLAN_BUILD := build/spare_plan
+
+# The plan alone, from the released layouts, before any change: free sites by region, each unit's registers, the
+# ungated register leaves with their arrivals, and the islands with their leaves and chains.
+spare-plan: $(TILE)/route.odb $(ECO)/route.odb $(TILE_VIEWS)
+	mkdir -p $(SPARE_PLAN_BUILD)/atb_tile $(SPARE_PLAN_BUILD)/atb_top
+	SPARE_PLAN=1 $(call place_and_route,atb_tile,spares,$(SPARE_PLAN_BUILD)/atb_tile)
+	SPARE_PLAN=1 TILE_BUILD=$(TILE) $(call place_and_route,atb_top,spares,$(SPARE_PLAN_BUILD)/atb_top)
+
+$(TILE_SPARE)/spares.stamp: $(TILE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE)/route.odb $(TILE)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) flow/spares.tcl \
+	  flow/atb_tile/spares.tcl flow/atb_tile/setup.tcl
+
+$(TILE_SPARE)/spares.odb: $(TILE_SPARE)/spares.stamp
+	$(call place_and_route,atb_tile,spares,$(TILE_SPARE))
+
+$(TILE_SPARE)/route.stamp: $(TILE_SPARE)/spares.odb always
+	@scripts/stamp.sh $@ $(TILE_SPARE)/spares.odb $(TILE_SPARE)/spares.spef constraints/atb_tile.sdc $(PNR_INPUTS) \
+	  flow/spare_repair.tcl flow/atb_tile/setup.tcl flow/report.tcl flow/image.tcl
+
+$(TILE_SPARE)/route.odb: $(TILE_SPARE)/route.stamp
+	$(call place_and_route,atb_tile,spare_repair,$(TILE_SPARE))
+	$(call report,atb_tile,route,$(TILE_SPARE))
+	$(call draw,atb_tile,route,,$(TILE_SPARE))
+
+$(TILE_SPARE)/gds.stamp: $(TILE_SPARE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE_SPARE)/route.def flow/gds.py $(GDS_INPUTS)
+
+$(TILE_SPARE)/atb_tile.gds: $(TILE_SPARE)/gds.stamp
+	$(call stream,atb_tile,,,,$(TILE_SPARE))
+
+$(TILE_SPARE)/views.stamp: $(TILE_SPARE)/route.odb always
+	@scripts/stamp.sh $@ $(TILE_SPARE)/route.odb $(TILE_SPARE)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) \
+	  flow/views.tcl flow/atb_tile/setup.tcl
+
+# The spares keep every pin and reserve nothing, so the abstract must be the released one.
+$(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS) &: $(TILE_SPARE)/views.stamp $(TILE)/atb_tile.lef
+	$(call views,atb_tile,$(TILE_SPARE))
+	cmp $(TILE_SPARE)/atb_tile.lef $(TILE)/atb_tile.lef || { echo "the abstract of the spare tile differs from the released one"; exit 1; }
+
+$(TILE_SPARE)/pin_order.txt: $(TILE)/pin_order.txt
+	cp $< $@
+
+tile-spare: $(TILE_SPARE)/atb_tile.gds $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE)/pin_order.txt
+
+# The spare top is release 1.1's routed top with its own islands, over the spare tile, whose views it is timed with
+# and whose GDS it is streamed with.
+TOP_SPARE_MACRO_LEFS := $(SRAM_LEFS) $(TILE_SPARE)/atb_tile.lef
+
+$(TOP_SPARE)/spares.stamp: $(ECO)/route.odb $(TILE_SPARE_VIEWS) always
+	@scripts/stamp.sh $@ $(ECO)/route.odb $(ECO)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) flow/spares.tcl \
+	  flow/atb_top/spares.tcl flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(TOP_SPARE)/spares.odb: $(TOP_SPARE)/spares.stamp
+	$(call place_and_route,atb_top,spares,$(TOP_SPARE))
+
+$(TOP_SPARE)/route.stamp: $(TOP_SPARE)/spares.odb always
+	@scripts/stamp.sh $@ $(TOP_SPARE)/spares.odb $(TOP_SPARE)/spares.spef constraints/atb_top.sdc $(PNR_INPUTS) \
+	  flow/spare_repair.tcl flow/atb_top/setup.tcl flow/report.tcl flow/image.tcl $(TILE_SPARE_VIEWS)
+
+$(TOP_SPARE)/route.odb: $(TOP_SPARE)/route.stamp
+	$(call place_and_route,atb_top,spare_repair,$(TOP_SPARE))
+	$(call report,atb_top,route,$(TOP_SPARE))
+	$(call draw,atb_top,route,$(TOP_SPARE_MACRO_LEFS),$(TOP_SPARE))
+
+$(TOP_SPARE)/gds.stamp: $(TOP_SPARE)/route.odb $(TILE_SPARE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(TOP_SPARE)/route.def $(TILE_SPARE)/atb_tile.gds $(TOP_SPARE_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(TOP_SPARE)/atb_top.gds: $(TOP_SPARE)/gds.stamp
+	$(call stream,atb_top,$(TOP_SPARE_MACRO_LEFS),$(TILE_SPARE)/atb_tile.gds,$(SRAM_LEFS),$(TOP_SPARE))
+
+$(TOP_SPARE)/views.stamp: $(TOP_SPARE)/route.odb always
+	@scripts/stamp.sh $@ $(TOP_SPARE)/route.odb $(TOP_SPARE)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) \
+	  flow/views.tcl flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(TOP_SPARE)/atb_top_full.lef $(TOP_SPARE)/atb_top_ss.lib $(TOP_SPARE)/atb_top_tt.lib $(TOP_SPARE)/atb_top_ff.lib &: \
+  $(TOP_SPARE)/views.stamp
+	$(call views,atb_top,$(TOP_SPARE))
+	mv $(TOP_SPARE)/atb_top.lef $(TOP_SPARE)/atb_top_full.lef
+
+# The abstract of the spare top must be the released one.
+$(TOP_SPARE)/atb_top.lef: $(TOP_SPARE)/atb_top_full.lef $(TOP_SPARE)/route.odb $(TOP)/atb_top.lef flow/abstract.py
+	$(PYTHON) flow/abstract.py $(TOP_SPARE)/atb_top_full.lef $(TOP_SPARE)/route.def $(TECH_LEF) $@
+	cmp $@ $(TOP)/atb_top.lef || { echo "the abstract of the spare top differs from the released one"; exit 1; }
+
+TOP_SPARE_STAGES := $(addprefix $(TOP_SPARE)/,spares.odb route.odb atb_top_full.lef atb_top_ss.lib atb_top_tt.lib \
+  atb_top_ff.lib)
+$(TOP_SPARE_STAGES): private export TILE_BUILD := $(TILE_SPARE)
+
+top-spare: $(TOP_SPARE)/atb_top.gds $(TOP_SPARE)/atb_top.lef
+
+# The project's checks on the spare top's whole block, each in a folder of its own, as for release 1.1. They read
+# the layouts as they stand.
+SPARE_CHECKS := build/checks_spare
+SPARE_CHECK_FLAGS := CHECKS=$(SPARE_CHECKS) TOP_BUILD=$(TOP_SPARE) TILE_BUILD=$(TILE_SPARE) CHECK_SOURCE=$(ECO_SOURCE)
+
+flat-timing-spare check-slvt-spare scan-shift-spare reset-x-spare: %-spare:
+	$(MAKE) --no-print-directory $* $(SPARE_CHECK_FLAGS)
+
+check-floorplan-spare:
+	$(call check_floorplan,atb_tile,$(TILE_SPARE)/route.def,)
+	$(call check_floorplan,atb_top,$(TOP_SPARE)/route.def,$(TOP_SPARE_MACRO_LEFS))
+
+check-reservation-spare:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(TOP_SPARE)/route.def \
+	  RESERVATION_GDS=$(TOP_SPARE)/atb_top.gds RESERVATION_LEF=$(TOP_SPARE)/atb_top.lef
+
+# spare_check LEVEL, BUILD FOLDER: the spare cells of one routed level, and its spare map
+define spare_check
+	@mkdir -p $(SPARE_CHECKS)
+	@status=0; \
+	LEVEL=$(1) DEF=$(2)/route.def SPEF=$(2)/route.spef SPARE_MAP=$(SPARE_CHECKS)/spare_map_$(1).txt \
+	  TILE_BUILD=$(TILE_SPARE) $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_spares.tcl \
+	  > $(SPARE_CHECKS)/check_spares_$(1).log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|unit|SPARE CHECK)|^\[ERROR|^Error' $(SPARE_CHECKS)/check_spares_$(1).log; \
+	exit $$status
+endef
+
+# The spares of both levels, and every tile spare in the top's merged GDS
+check-spares: check-spares-tile check-spares-top
+	$(PYTHON) scripts/spare_gds.py $(TOP_SPARE)/atb_top.gds $(TOP_SPARE)/route.def $(TILE_SPARE)/route.def atb_top \
+	  atb_tile $(SPARE_CHECKS)/spare_gds.rpt
+
+check-spares-tile:
+	$(call spare_check,atb_tile,$(TILE_SPARE))
+
+check-spares-top:
+	$(call spare_check,atb_top,$(TOP_SPARE))
+
+signoff-tile-spare: tile-spare
+	$(SIGNOFF) run signoff/atb_tile_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The spare top is signed off after its tile, whose run the levels check reads.
+signoff-top-spare: top-spare
+	$(SIGNOFF) run signoff/atb_top_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # HAND-OFF
 HANDOFF := build/handoff
 
@@ -402,7 +549,8 @@ endef
 
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
-handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900
+handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900 tile-spare top-spare \
+  check-slvt-spare
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
 	done
@@ -413,6 +561,12 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	@for layout in $(TILE_900)/route.odb $(TOP_900)/route.odb; do \
 	  [ $(GRADE_CHECKS)/loop_report.rpt -nt $$layout ] \
 	    || { echo "the grade's loop report is older than $$layout: make flat-timing-900"; exit 1; }; \
+	done
+	@for layout in $(TILE_SPARE)/route.odb $(TOP_SPARE)/route.odb; do \
+	  [ $(SPARE_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "the spare release's loop report is older than $$layout: make flat-timing-spare"; exit 1; }; \
+	  [ $(SPARE_CHECKS)/spare_map_atb_top.txt -nt $$layout ] && [ $(SPARE_CHECKS)/spare_map_atb_tile.txt -nt $$layout ] \
+	    || { echo "the spare maps are older than $$layout: make check-spares"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	$(call handoff_level,atb_tile,$(TILE),atb_tile,1250)
@@ -441,6 +595,22 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	LEVEL=atb_top DEF=$(TOP_900)/route.def OUT=$(HANDOFF)/atb_top_900/scan_chains.txt \
 	  TILE_CHAINS=$(HANDOFF)/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/scan_chains.tcl \
 	  > build/checks/handoff_scan_atb_top_900.log 2>&1 || { tail -5 build/checks/handoff_scan_atb_top_900.log; exit 1; }
+	$(call handoff_level,atb_tile,$(TILE_SPARE),atb_tile_spare,1250)
+	$(call handoff_level,atb_top,$(TOP_SPARE),atb_top_spare,1250)
+	cmp $(HANDOFF)/atb_tile_spare/atb_tile.lef $(HANDOFF)/atb_tile/atb_tile.lef
+	cmp $(HANDOFF)/atb_top_spare/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(SPARE_CHECKS)/loop_report.rpt $(SPARE_CHECKS)/slvt.rpt $(HANDOFF)/atb_top_spare
+	LEVEL=atb_tile DEF=$(TILE_SPARE)/route.def OUT=$(HANDOFF)/atb_top_spare/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/atb_top_spare/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_tile_spare.log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_atb_tile_spare.log; exit 1; }
+	LEVEL=atb_top DEF=$(TOP_SPARE)/route.def OUT=$(HANDOFF)/atb_top_spare/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/atb_top_spare/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_spare.log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_atb_top_spare.log; exit 1; }
+	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(SPARE_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_spare/spare_map.txt
+	$(PYTHON) scripts/spare_gds.py $(TOP_SPARE)/atb_top.gds $(TOP_SPARE)/route.def $(TILE_SPARE)/route.def atb_top \
+	  atb_tile $(HANDOFF)/atb_top_spare/spare_gds.rpt
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -482,10 +652,12 @@ TEST_TARGETS := model-test function-tile function-top function-eco bench-sim ben
   eco-bench-sim eco-refusal-test grade-test adder-proof survivors \
   tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 flat-timing check-slvt eco-flat-timing eco-check-slvt \
-  flat-timing-900 check-slvt-900 handoff signoff-tile signoff-top signoff-eco signoff-tile-900 signoff-top-900 \
-  check-floorplan check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift \
-  eco-reset-x check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900
+SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare flat-timing check-slvt eco-flat-timing \
+  eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare check-spares handoff signoff-tile \
+  signoff-top signoff-eco signoff-tile-900 signoff-top-900 signoff-tile-spare signoff-top-spare check-floorplan \
+  check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift eco-reset-x \
+  check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900 check-floorplan-spare check-reservation-spare \
+  scan-shift-spare reset-x-spare
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)

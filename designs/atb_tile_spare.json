@@ -1,0 +1,89 @@
+{
+  "top": "atb_tile",
+  "files": [
+    "rtl/atb_pkg.sv",
+    "rtl/atb_clock_gate.sv",
+    "rtl/atb_lane.sv",
+    "rtl/atb_drain_convert.sv",
+    "rtl/atb_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "atb_tb",
+    "files": [
+      "build/eco_source/rtl/atb_bf16_mul.sv",
+      "build/eco_source/rtl/atb_column.sv",
+      "build/eco_source/rtl/atb_drain_ctrl.sv",
+      "build/eco_source/rtl/atb_ds_unit.sv",
+      "build/eco_source/rtl/atb_exp_bf16.sv",
+      "build/eco_source/rtl/atb_fabric.sv",
+      "build/eco_source/rtl/atb_fp32_add.sv",
+      "build/eco_source/rtl/atb_fp32_bf16_mul.sv",
+      "build/eco_source/rtl/atb_prob_pipe.sv",
+      "build/eco_source/rtl/atb_psum_add_unit.sv",
+      "build/eco_source/rtl/atb_reset_ctrl.sv",
+      "build/eco_source/rtl/atb_rotate_unit.sv",
+      "build/eco_source/rtl/atb_sram_psum.sv",
+      "build/eco_source/rtl/atb_sram_query.sv",
+      "build/eco_source/rtl/atb_sram_stat.sv",
+      "build/eco_source/rtl/atb_sram_table.sv",
+      "build/eco_source/rtl/atb_status.sv",
+      "build/eco_source/rtl/atb_stream_ctrl.sv",
+      "build/eco_source/rtl/atb_top.sv",
+      "models/fakeram7_256x256.sv",
+      "models/fakeram_256x64.sv",
+      "models/fakeram7_256x32.sv",
+      "build/eco_source/tb/atb_model_pkg.sv",
+      "build/eco_source/tb/atb_tb_pkg.sv",
+      "build/eco_source/tb/atb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 2,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=back_to_back",
+      "+test=bank_order",
+      "+test=rows",
+      "+test=corners",
+      "+test=malformed",
+      "+test=errors",
+      "+test=late_table",
+      "+test=cut",
+      "+test=random +seed=1 +seeds=3",
+      "+test=random +seed=8 +seeds=2 +cuts=30"
+    ]
+  },
+  "spec": "doc/arithmetic.rst",
+  "model": "build/eco_source/tb/atb_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/atb_tile/setup.tcl",
+    "sdc": [
+      "constraints/atb_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
