@@ -212,10 +212,12 @@ set free_area {}
 dict for {y intervals} $free {
   foreach interval $intervals {
     lassign $interval a b
-    for {set x $a} {$x < $b} {set x [expr {($x / $region + 1) * $region}]} {
-      set end [expr {min($b, ($x / $region + 1) * $region)}]
-      dict incr free_area "[expr {($x - [$core xMin]) / $region}] [expr {($y - [$core yMin]) / $region}]" \
-        [expr {($end - $x) / $site_width}]
+    set x $a
+    while {$x < $b} {
+      set column [expr {($x - [$core xMin]) / $region}]
+      set end [expr {min($b, [$core xMin] + ($column + 1) * $region)}]
+      dict incr free_area "$column [expr {($y - [$core yMin]) / $region}]" [expr {($end - $x) / $site_width}]
+      set x $end
     }
   }
 }
