@@ -392,6 +392,11 @@ TOP_SPARE := build/atb_top_spare
 TILE_SPARE_LIBS := $(TILE_SPARE)/atb_tile_ss.lib $(TILE_SPARE)/atb_tile_tt.lib $(TILE_SPARE)/atb_tile_ff.lib
 TILE_SPARE_VIEWS := $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS) $(TILE_SPARE)/pin_order.txt
 SPARE_PLAN_BUILD := build/spare_plan
+# The port budgets of a layout with spares count from a named released register, the one nearest the registers'
+# mean clock arrival at SS, TT and FF together in the released layout (0.04 ps from it in the tile, 3.1 ps in
+# release 1.1's top), so that no spare flop becomes the reference.
+TILE_SPARE_REFERENCE := g_lane[3].u_lane.exponent_q[6]*/CLK
+TOP_SPARE_REFERENCE := u_prob_pipe.u_ds_a.u_exp.scaled_value[13]*/CLK
 
 # The plan alone, from the released layouts, before any change: free sites by region, each unit's registers, the
 # ungated register leaves with their arrivals, and the islands with their leaves and chains.
@@ -433,6 +438,9 @@ $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS) &: $(TILE_SPARE)/views.stamp $(TIL
 
 $(TILE_SPARE)/pin_order.txt: $(TILE)/pin_order.txt
 	cp $< $@
+
+$(TILE_SPARE)/spares.odb $(TILE_SPARE)/route.odb $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS): \
+  private export PORT_REFERENCE := $(TILE_SPARE_REFERENCE)
 
 tile-spare: $(TILE_SPARE)/atb_tile.gds $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE)/pin_order.txt
 
@@ -479,6 +487,7 @@ $(TOP_SPARE)/atb_top.lef: $(TOP_SPARE)/atb_top_full.lef $(TOP_SPARE)/route.odb $
 TOP_SPARE_STAGES := $(addprefix $(TOP_SPARE)/,spares.odb route.odb atb_top_full.lef atb_top_ss.lib atb_top_tt.lib \
   atb_top_ff.lib)
 $(TOP_SPARE_STAGES): private export TILE_BUILD := $(TILE_SPARE)
+$(TOP_SPARE_STAGES): private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
 
 top-spare: $(TOP_SPARE)/atb_top.gds $(TOP_SPARE)/atb_top.lef
 
@@ -490,6 +499,8 @@ SPARE_CHECK_FLAGS := CHECKS=$(SPARE_CHECKS) TOP_BUILD=$(TOP_SPARE) TILE_BUILD=$(
 flat-timing-spare check-slvt-spare scan-shift-spare reset-x-spare: %-spare:
 	$(MAKE) --no-print-directory $* $(SPARE_CHECK_FLAGS)
 
+flat-timing-spare: private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
+
 check-floorplan-spare:
 	$(call check_floorplan,atb_tile,$(TILE_SPARE)/route.def,)
 	$(call check_floorplan,atb_top,$(TOP_SPARE)/route.def,$(TOP_SPARE_MACRO_LEFS))
@@ -498,11 +509,11 @@ check-reservation-spare:
 	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(TOP_SPARE)/route.def \
 	  RESERVATION_GDS=$(TOP_SPARE)/atb_top.gds RESERVATION_LEF=$(TOP_SPARE)/atb_top.lef
 
-# spare_check LEVEL, BUILD FOLDER: the spare cells of one routed level, and its spare map
+# spare_check LEVEL, BUILD FOLDER, PORT REFERENCE: the spare cells of one routed level, and its spare map
 define spare_check
 	@mkdir -p $(SPARE_CHECKS)
 	@status=0; \
-	LEVEL=$(1) DEF=$(2)/route.def SPEF=$(2)/route.spef SPARE_MAP=$(SPARE_CHECKS)/spare_map_$(1).txt \
+	PORT_REFERENCE='$(3)' LEVEL=$(1) DEF=$(2)/route.def SPEF=$(2)/route.spef SPARE_MAP=$(SPARE_CHECKS)/spare_map_$(1).txt \
 	  TILE_BUILD=$(TILE_SPARE) $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_spares.tcl \
 	  > $(SPARE_CHECKS)/check_spares_$(1).log 2>&1 || status=1; \
 	grep -E '^(ok|FAIL|unit|SPARE CHECK)|^\[ERROR|^Error' $(SPARE_CHECKS)/check_spares_$(1).log; \
@@ -515,10 +526,10 @@ check-spares: check-spares-tile check-spares-top
 	  atb_tile $(SPARE_CHECKS)/spare_gds.rpt
 
 check-spares-tile:
-	$(call spare_check,atb_tile,$(TILE_SPARE))
+	$(call spare_check,atb_tile,$(TILE_SPARE),$(TILE_SPARE_REFERENCE))
 
 check-spares-top:
-	$(call spare_check,atb_top,$(TOP_SPARE))
+	$(call spare_check,atb_top,$(TOP_SPARE),$(TOP_SPARE_REFERENCE))
 
 signoff-tile-spare: tile-spare
 	$(SIGNOFF) run signoff/atb_tile_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)

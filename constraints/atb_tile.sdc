@@ -39,7 +39,22 @@ set_load 4 [all_outputs]
 # the tile edge, about 80 ps of buffered M4 to M6. The broadcast and drain registers of the column are as
 # close, and 500 ps each way at 1250 leaves both levels about 200 ps beyond that. The budget is 40% of the
 # period each way in every mode: 500 ps at 1250, 444 ps at 1111.
-set outside [at_mean_arrival clk]
+# The port budgets count from the register nearest the registers' mean clock arrival. A layout with spare flops
+# (release 1.3) names a released register instead, the one nearest the mean at every corner before the spares
+# came, as PORT_REFERENCE: a spare flop could otherwise stand nearest, and a later fix that rewires it would move
+# every port budget.
+if {![info exists PORT_REFERENCE] && [info exists ::env(PORT_REFERENCE)]} {
+  set PORT_REFERENCE $::env(PORT_REFERENCE)
+}
+if {[info exists PORT_REFERENCE] && $PORT_REFERENCE ne ""} {
+  set reference_pins [get_pins $PORT_REFERENCE]
+  if {[llength $reference_pins] != 1} {
+    error "PORT_REFERENCE $PORT_REFERENCE names [llength $reference_pins] pins, not one"
+  }
+  set outside [list -clock clk -reference_pin $reference_pins]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set budget [expr {0.4 * $period}]

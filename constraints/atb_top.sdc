@@ -53,7 +53,22 @@ if {$SIGNOFF_MODE eq "func"} {
   set_load 2 $stream_outputs
 }
 
-set outside [at_mean_arrival clk]
+# The port budgets count from the register nearest the registers' mean clock arrival. A layout with spare flops
+# (release 1.3) names a released register instead, the one nearest the mean at every corner before the spares
+# came, as PORT_REFERENCE: a spare flop could otherwise stand nearest, and a later fix that rewires it would move
+# every port budget.
+if {![info exists PORT_REFERENCE] && [info exists ::env(PORT_REFERENCE)]} {
+  set PORT_REFERENCE $::env(PORT_REFERENCE)
+}
+if {[info exists PORT_REFERENCE] && $PORT_REFERENCE ne ""} {
+  set reference_pins [get_pins $PORT_REFERENCE]
+  if {[llength $reference_pins] != 1} {
+    error "PORT_REFERENCE $PORT_REFERENCE names [llength $reference_pins] pins, not one"
+  }
+  set outside [list -clock clk -reference_pin $reference_pins]
+} else {
+  set outside [at_mean_arrival clk]
+}
 if {$SIGNOFF_MODE eq "func"} {
   # TENSOR-ENGINE STREAM
   # 40% of the period each way: the stream's far side is the tensor engine's own logic, which runs at the

@@ -26,7 +26,8 @@ proc pass {message} {
   puts "ok: $message"
 }
 
-read_corner_libraries $timing_corners
+# The three corners that sign-off times, each with the same extracted parasitics
+read_corner_libraries {SS TT FF}
 read_def $def_file
 set ::stage_parasitics $spef_file
 read_stage_parasitics
@@ -219,9 +220,11 @@ foreach bterm [$block getBTerms] {
 # CLOCK LEAVES
 set registers [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set mean {}
+set register_times {}
 foreach corner $corner_names {
   set times [lmap inst $registers {arrival [$inst findITerm CLK] $corner}]
   dict set mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set register_times $corner $times
 }
 proc leaf_kind {net} {
   foreach iterm [$net getITerms] {
@@ -259,11 +262,34 @@ proc leaf_kind {net} {
   return "a loop"
 }
 
+# The port budgets count from a released register near the registers' mean clock arrival: the one that the
+# constraints name as PORT_REFERENCE on a layout with spares. It must not be a spare, and it must stand within
+# 5 ps of the mean at every corner. The register nearest the mean, spares counted, is shown beside it.
 set reference [get_full_name [dict get [dict create {*}$::outside] -reference_pin]]
-if {[string match spare_* $reference]} {
-  fail "the port budgets count from the spare flop $reference"
+if {[regexp {(^|/)spare_} $reference]} {
+  fail "the constraints count the port budgets from the spare flop $reference"
+} elseif {![info exists ::env(PORT_REFERENCE)] || $reference ne [get_full_name [get_pins $::env(PORT_REFERENCE)]]} {
+  fail "the constraints count the port budgets from $reference, not from a register named as PORT_REFERENCE"
 } else {
-  pass "the port budgets count from $reference, a released register"
+  set index [lsearch -exact [lmap inst $registers {get_full_name [sta::db_to_sta_pin [$inst findITerm CLK]]}] \
+    $reference]
+  foreach corner $corner_names {
+    set off [expr {[lindex [dict get $register_times $corner] $index] - [dict get $mean $corner]}]
+    set best ""
+    foreach inst $registers time [dict get $register_times $corner] {
+      set gap [expr {abs($time - [dict get $mean $corner])}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap [string map {\\ {}} [$inst getName]]]
+      }
+    }
+    set text [format "at %s the port budgets count from %s, a released register %+.2f ps from the mean (nearest\
+      register: %s, %.2f ps)" $corner $reference $off [lindex $best 1] [lindex $best 0]]
+    if {abs($off) > 5.0} {
+      fail "$text, over 5 ps"
+    } else {
+      pass $text
+    }
+  }
 }
 
 # UNITS
@@ -366,8 +392,8 @@ dict for {island cells} $islands {
 # SPARE FLOPS AND THE MAP
 set map [open $map_file w]
 puts $map "# Spare cells of $level, written by scripts/check_spares.tcl from $def_file"
-puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %s" instance cell island x_um y_um unit \
-  reach_um clock_leaf ss_ps ff_ps chain]
+puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %s" instance cell island x_um y_um unit \
+  reach_um clock_leaf ss_ps tt_ps ff_ps chain]
 set leaves {}
 set flop_faults 0
 dict for {island cells} $islands {
@@ -376,7 +402,7 @@ dict for {island cells} $islands {
     lassign [centre $inst] x y
     set unit [expr {[dict exists $unit_of $island] ? [dict get $unit_of $island] : "-"}]
     set leaf -
-    set times {- -}
+    set times {- - -}
     set chain -
     if {[string match flop* $kind]} {
       set clock [[$inst findITerm CLK] getNet]
@@ -415,7 +441,7 @@ dict for {island cells} $islands {
       }
     }
     set reach [expr {[dict exists $island_distance $island] ? [dict get $island_distance $island] : "-"}]
-    puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %s" [$inst getName] $master $island [um $x] \
+    puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %s" [$inst getName] $master $island [um $x] \
       [um $y] $unit $reach $leaf {*}$times $chain]
   }
 }

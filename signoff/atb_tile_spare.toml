@@ -9,13 +9,17 @@ synth = "build/atb_tile/synth.v"
 def = "build/atb_tile_spare/route.def"
 gds = "build/atb_tile_spare/atb_tile.gds"
 
+# The port budgets count from a named released register near the registers' mean clock arrival, so that no spare
+# flop becomes their reference (the constraints' PORT_REFERENCE).
 [[mode]]
 name = "func"
 sdc = ["constraints/atb_tile.sdc"]
+vars = { PORT_REFERENCE = "g_lane[3].u_lane.exponent_q[6]*/CLK" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/atb_tile.sdc"]
+vars = { PORT_REFERENCE = "g_lane[3].u_lane.exponent_q[6]*/CLK" }
 
 # Spine interface: the broadcast and drain registers of the column and the query SRAM sit across the channel
 [[timing.port]]

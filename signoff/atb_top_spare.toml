@@ -9,13 +9,17 @@ synth = "build/atb_top_eco/synth.v"
 def = "build/atb_top_spare/route.def"
 gds = "build/atb_top_spare/atb_top.gds"
 
+# The port budgets count from a named released register near the registers' mean clock arrival, so that no spare
+# flop becomes their reference (the constraints' PORT_REFERENCE).
 [[mode]]
 name = "func"
 sdc = ["constraints/atb_top.sdc"]
+vars = { PORT_REFERENCE = "u_prob_pipe.u_ds_a.u_exp.scaled_value[13]*/CLK" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/atb_top.sdc"]
+vars = { PORT_REFERENCE = "u_prob_pipe.u_ds_a.u_exp.scaled_value[13]*/CLK" }
 
 # The spare tile, with its own sign-off run
 [[macro]]
