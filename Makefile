@@ -402,8 +402,9 @@ TOP_SPARE_REFERENCE := u_prob_pipe.u_ds_a.u_exp.scaled_value[13]*/CLK
 # ungated register leaves with their arrivals, and the islands with their leaves and chains.
 spare-plan: $(TILE)/route.odb $(ECO)/route.odb $(TILE_VIEWS)
 	mkdir -p $(SPARE_PLAN_BUILD)/atb_tile $(SPARE_PLAN_BUILD)/atb_top
-	SPARE_PLAN=1 $(call place_and_route,atb_tile,spares,$(SPARE_PLAN_BUILD)/atb_tile)
-	SPARE_PLAN=1 TILE_BUILD=$(TILE) $(call place_and_route,atb_top,spares,$(SPARE_PLAN_BUILD)/atb_top)
+	SPARE_PLAN=1 PORT_REFERENCE='$(TILE_SPARE_REFERENCE)' $(call place_and_route,atb_tile,spares,$(SPARE_PLAN_BUILD)/atb_tile)
+	SPARE_PLAN=1 PORT_REFERENCE='$(TOP_SPARE_REFERENCE)' TILE_BUILD=$(TILE) \
+	  $(call place_and_route,atb_top,spares,$(SPARE_PLAN_BUILD)/atb_top)
 
 $(TILE_SPARE)/spares.stamp: $(TILE)/route.odb always
 	@scripts/stamp.sh $@ $(TILE)/route.odb $(TILE)/route.spef constraints/atb_tile.sdc $(PNR_INPUTS) flow/spares.tcl \
