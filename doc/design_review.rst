@@ -298,3 +298,76 @@ The first reading also noted two points of configuration. The sign-off power wor
 description's period, so the grade's two designs give 1.111 ns, and the sign-off activity run of both grade
 levels starts the bench's workload with ``+period_ns=1.111``. The top's ``[[macro]] atb_tile`` names the grade
 tile's views and its run's report, and the levels check of the grade's top passed on that run (top900-2's layout).
+
+Release 1.3: spare cells in the base layers
+-------------------------------------------
+
+The plan for the spare cells was read against the requirements, the released flow and records and the sign-off
+command's notes, by reading only, before any run (S1 to S5). Runs named below are run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1 Non-scan spare flops break full scan
+     - A plain DFF spare fails the floorplan check, stops an ECO stage that stitches every register, and once used
+       adds an unscanned register. Stitching it later needs hold cells in shift mode, which a metal-only fix
+       cannot add.
+     - serious
+     - Spare flops are SDFHx1 with D tied low and SE on the scan enable, stitched now ahead of the nearest
+       released flop of a chain that can still grow; shift-mode hold at FF is repaired on the new links (21 hold
+       cells in the tile, 15 at the top). Tile chains grow from 273 to 275 at most, the top's own to 267.
+     - ``make check-floorplan-spare`` (every flop a scan flop and in a chain, chains at most 300) and ``make
+       scan-shift-spare`` through all 76 chains, 257 to 275 flops (top-spare-1, release-6); the spare check
+   * - S2 The nearest leaf can be gated or early
+     - Most tile flops are clocked through the lane and drain clock gates; at the top the nearest leaf can be an
+       SRAM's clock, a tile's or the fabric's gated beat leaf. A sticky bit on a gated leaf loses its clear while
+       the stream is idle, and a spare on an SRAM branch misses hold at FF by about 40 ps.
+     - serious
+     - Each spare flop joins the nearest ungated register leaf: no clock gate above it, no macro on it, and its
+       sinks' mean within 25 ps of the registers' mean at SS and FF (30 less 5 for the spares' load). Of the
+       tile's 131 register leaves 17 are ungated, of the top's 171 142 qualify (spares-plan-1).
+     - The spare check: every spare flop on an ungated register leaf, arriving within 30 ps of the mean at SS,
+       TT and FF, and hold on every sink of each joined leaf (tile 67 sinks, +13.1 ps; top 494 sinks, +9.7 ps);
+       flat hold at FF of the spare top, +7.0 ps (top-spare-1); seen failing on a spare clock moved onto a clock
+       gate's output (the ``spare_clock_gated`` fault)
+   * - S3 The ECO route cannot keep every released wire
+     - The ECO stage destroys each touched net's wire, and the router moves neighbours and clock trunks too. An
+       island near the stream registers lies beside the ``te_req_ready`` path, on which only the flat check would
+       see a detour.
+     - serious
+     - Rerouted released nets are counted against the plan's bound (the change's own nets and twice as many
+       neighbours), islands keep out of the rows of the 50 worst ready paths and the rows next to them, and flat
+       timing at SS and FF with the loop report is read again after the stage.
+     - The ``nets_rerouted`` goals (tile 120, top 820); flat setup of ``te_req_ready`` +9.5 ps against +9.75 ps
+       in release 1.1, loop +118.6 ps as before (top-spare-1)
+   * - S4 The islands were too small for this design's one real fix
+     - Release 1.1's change touched 28 registers with 111 gates and 153 buffers. Spreading islands by logic cells
+       gives the stream control one island with one small buffer.
+     - serious
+     - Islands are weighted to the control that has changed or is likely to change: four each (44 gates and
+       8 flops within 25 um) for the stream interface, the status word, the fabric decoder and the drain
+       sequencer; every island has a BUFx4. The integration notes state the largest fix each region carries,
+       and that a fix of release 1.1's size needs several regions.
+     - The spare check (the mix in every island, each unit's islands within 25 um of the registers they serve,
+       the specification's floors per unit); the plan's table in spares-plan-1
+   * - S5 The top can sign off over a tile without spares
+     - The spare tile has release 1.0's abstract, so DRC and LVS at the top cannot tell the two tiles apart, and
+       the levels check would read the released tile's run.
+     - serious
+     - The spare top's ``[[macro]] atb_tile`` names the spare tile's GDS, LEF, Liberty and its run's report; its
+       GDS is streamed with the spare tile's GDS, and a script confirms every tile spare in the merged GDS.
+     - The spare top's levels check; ``scripts/spare_gds.py`` in ``make check-spares`` and ``make handoff``
+       (75 tile and 510 top spares found; seen failing on release 1.1's GDS, which holds none)
+
+Also noted, and done: the port budgets' reference register is chosen by clock arrival and could become a spare
+flop. On the spare top it did (``spare_column1_flop1``, 0.09 ps from the mean at SS, where the nearest released
+register stood 1.18 ps away), so layouts with spares name a released register as the reference
+(``PORT_REFERENCE``), and the spare check fails unless that register is the reference and within 5 ps of the
+mean at every corner; it was seen failing without it. dont_touch is set once the spares' pins are joined and is
+not written to the DEF; the integration notes say that a fix clears it first. Release 1.2 carries no spares.

@@ -95,6 +95,64 @@ and top900-2.
   end), and the top's own chains, bits 64 to 75, hold 238 to 247 flops.
   ``build/handoff/atb_top_900/scan_chains.txt`` lists them. Test patterns are generated for the grade's layout.
 
+Release 1.3: spare cells in the base layers
+-------------------------------------------
+
+Release 1.3 is release 1.1 at 800 MHz with islands of spare cells added to the base layers of the tile and the
+top, so that a later fix can be made in the metal layers alone. Function, pins, outlines and every released cell
+and place are release 1.1's: the spares went in as an ECO of the released routed layouts, with no released cell
+moved, resized or removed. ``make handoff`` puts its views in ``build/handoff/atb_tile_spare`` and
+``build/handoff/atb_top_spare``, with the spare map (``spare_map.txt``) and the check that every spare stands in
+the top's merged GDS (``spare_gds.rpt``). Release 1.2, the 900 MHz grade, has no spares. Figures are from runs
+tile-spare-1 and top-spare-1 (the plan in spares-plan-1).
+
+- Pins and abstracts. No pin is added, moved or changed, and both LEFs are release 1.0's byte for byte (the
+  build and the hand-off compare them). The top's GDS is streamed with the spare tile's GDS.
+- Islands. An island is 15 cells in one or two neighbouring rows, all LVT, 1.618 um2: 2 scan flops (SDFHx1),
+  2 NAND2xp33, 2 NOR2xp33, 1 AOI22xp33, 1 OAI22xp33, 1 XOR2xp5, 2 INVx1, 1 BUFx2, 1 BUFx4 and its own TIELOx1
+  and TIEHIx1. One island builds a sticky status bit with its clear, a 2:1 select or a one-bit compare, and drives
+  a wire across its region. Spares are named ``spare_ISLAND_KIND``: ``spare_status2_nor21`` is the second NOR2 of
+  the third island of the status word, ``spare_status2_lo`` and ``spare_status2_hi`` its tie nets.
+- Where they stand. The tile has 5 islands: one for every four lanes (``lane0`` to ``lane3``, by place along the
+  tile) and one beside the drain conversion and its clock gates (``drain``). The top has 34: 4 each for the
+  stream interface and its refusal (``stream0-3``), the status word (``status0-3``), the fabric decoder
+  (``fabric0-3``) and the drain sequencer (``drain0-3``); 7 for the probability pipeline (``prob0-6``), 3 each
+  for the rotation and the bank adder (``rotate0-2``, ``bankadd0-2``), and one for each column's logic
+  (``column0-3``) and for reset (``reset``). Each stands within 25 um, along x and y, of the centroid of the
+  registers that it serves. None stands in the rows of the ``te_req_ready`` path. The spare map gives each
+  spare's place, unit, clock leaf and chain.
+- How they are tied. Every gate input is on its island's tie cell, so every output is constant: NAND2, AOI22,
+  XOR2, INV and the buffers low, NOR2 and OAI22 high. Every gate output is open.
+- How they are clocked and scanned. Each spare flop has D on its island's low tie and SE on the scan enable. Its
+  clock pin is on an ungated register leaf of the built tree (no clock gate above it, no SRAM or tile on it),
+  and it arrives within 30 ps of the registers' mean at SS, TT and FF (the spare map gives each arrival). Both
+  flops of an island stand in a scan chain ahead of a released flop, so full scan holds: the tile's chains 2 to
+  6 hold 275 flops (273 before), the top's own chains 257 to 267 (256 or 257 before), and the tile chains at the
+  top 273 or 275. Test patterns are generated for the layout with spares. Shift-mode hold at FF was repaired on
+  the new chain links (21 hold cells in the tile, 15 at the top).
+- Port budgets. They count from a named released register, ``g_lane[3].u_lane.exponent_q[6]`` in the tile and
+  ``u_prob_pipe.u_ds_a.u_exp.scaled_value[13]`` at the top (the constraints' ``PORT_REFERENCE``), the one
+  nearest the registers' mean at every corner before the spares came. The hand-off SDC files name it. A spare
+  flop is never the reference, so a fix that rewires one does not move any port budget.
+- How a metal-only fix uses them. The fix may change the routing layers and their vias (M1 wiring between cells
+  and V1 to M5 in the tile, to M7 at the top) and must keep every cell, its place and the fill (``[frozen]``
+  ``base_layers``). The spares are dont_touch in the flow's databases, which the DEF does not carry: a fix clears
+  it first. A spare input is taken off its tie net and joined to the fix's net; the tie cell keeps its other
+  loads. A spare flop used in a fix keeps SE and its chain links, so scan still covers it; its D leaves the tie.
+  Its clock is already on a register leaf, so no tree change is needed. A fix that uses the spare flops takes
+  its own shift-mode hold from the present links, and its timing is read again with the new wires. The M7
+  tracks reserved for the chip stay empty.
+- The largest fix the spares carry in each region, within 25 um of the registers served: 44 gates and 8 flops
+  for each of the stream interface, the status word, the fabric decoder and the drain sequencer; 77 gates and
+  14 flops in the probability pipeline (11 and 2 near each seventh of its registers); 33 and 6 for the rotation
+  and for the bank adder; 11 and 2 for each column and for reset; in each tile, 11 and 2 near each four lanes and
+  beside the drain conversion. A fix as large as release 1.1's (28 registers and 111 gates in the stream control,
+  probability pipeline and status, with 153 buffers for slew and length) exceeds what one region holds and
+  would need spares of several regions and long wires.
+- Timing. Flat timing of the whole block at SS reads +6.9 ps at ``u_prob_pipe.u_ds_b.u_exp.scaled_value[17]``
+  (+11.0 ps in release 1.1; island ``prob5`` stitches in ahead of that register), ``te_req_ready`` +9.5 ps
+  (+9.75 ps), the loop +118.6 ps in all 128 lanes as before, and hold at FF +7.0 ps as before.
+
 Outline and pins
 ----------------
 

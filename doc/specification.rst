@@ -862,3 +862,33 @@ reference register, such as the ready output: it counts the input budget from th
 and the output budget from its early one, with no reconvergence credit, where sign-off's timer counts both from
 one arrival. That is about 55 ps at 1111 ps. The project keeps the stricter reading as its own margin; the grade
 meets it with +0.7 ps on the ready path, which sign-off's timer reads at +60.1 ps (run top900-2).
+
+Release 1.3: spare cells in the base layers
+-------------------------------------------
+
+Release 1.3 is release 1.1 at 800 MHz with islands of spare cells in the base layers of the tile and the top, so
+that a later fix can be made in the metal layers alone. Function, outlines, pins, abstracts and every released
+cell and place are release 1.1's; the levels ``atb_tile_spare`` and ``atb_top_spare`` keep the cells ``atb_tile``
+and ``atb_top``. Release 1.2 keeps its layouts without spares.
+
+- An island is 15 LVT cells, 1.618 um2, in one or two neighbouring rows: 2 SDFHx1 scan flops, 2 NAND2, 2 NOR2,
+  1 AOI22, 1 OAI22, 1 XOR2, 2 INV, 1 BUFx2, 1 BUFx4 and its own TIELO and TIEHI. Every gate input is tied, every
+  gate output open. The flops have D tied low and SE on the scan enable, stand in a scan chain, and are clocked
+  from an ungated register leaf within 30 ps of the registers' mean at every corner.
+- The tile has 5 islands (one for every four lanes and one beside the drain conversion) and stays at 57.9% with
+  them and the hold cells of their chain links. The top has 34 islands, 1.28% of its cell area, weighted to the
+  control that has changed or is likely to change: four each for the stream interface and its refusal, the status
+  word, the fabric decoder and the drain sequencer (a change of 44 gates and 8 flops within 25 um of their
+  registers), seven for the probability pipeline, three each for the rotation and the bank adder, one for each
+  column and for reset. No island stands in the rows of the ``te_req_ready`` path.
+- They are added by a flow stage on the released routed layouts (``flow/spares.tcl`` with each level's
+  ``flow/LEVEL/spares.tcl``), which stops if a released cell is moved, resized or removed, and a second stage
+  repairs shift-mode hold on the new chain links (``flow/spare_repair.tcl``). Sign-off compares each layout with
+  its released start (``[frozen]``): ports, pins, pin order, outline, placement, clock tree and logic are kept,
+  except for the spares' own flops in the tree and the chains and the scan inputs of the released flops that
+  they stand ahead of.
+- The port budgets of a layout with spares count from a named released register (``PORT_REFERENCE``), the one
+  nearest the registers' mean clock arrival at every corner before the spares came: a spare flop can stand nearer
+  the mean than any released register, and a fix that rewires it would then move every port budget.
+
+The plan, the free sites and the islands are in run spares-plan-1; the ECOs in runs tile-spare-1 and top-spare-1.
