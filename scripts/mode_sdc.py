@@ -21,13 +21,15 @@ if len(choice.findall(text)) != 1:
     sys.exit(f"mode_sdc: {source} does not choose SIGNOFF_MODE in one block")
 text = choice.sub(f"set SIGNOFF_MODE {mode}\n", text)
 
-# The helper that finds the port budgets' reference is replaced by the reference it found on the routed layout.
+# The choice of the port budgets' reference (a register named as PORT_REFERENCE, or the helper that finds the one
+# nearest the mean) is replaced by the reference that it gave on the routed layout.
 helper = re.compile(r"^source \S*sdc\.tcl\n", re.M)
-arrival = re.compile(r"\[at_mean_arrival clk\]")
-if len(helper.findall(text)) != 1 or not arrival.search(text) or not reference.startswith("-clock clk"):
+reference_choice = re.compile(r"^# The port budgets count from the register nearest.*?^if \{\[info exists PORT_REFERENCE\].*?"
+                              r"^\} else \{\n\s*set outside \[at_mean_arrival clk\]\n\}\n", re.M | re.S)
+if len(helper.findall(text)) != 1 or len(reference_choice.findall(text)) != 1 or not reference.startswith("-clock clk"):
     sys.exit(f"mode_sdc: {source} or {reference_file} does not name the port reference as expected")
 text = helper.sub("", text)
-text = arrival.sub("{" + reference + "}", text)
+text = reference_choice.sub("set outside {" + reference + "}\n", text)
 with open(out_file, "w") as sdc:
     fixed = f"the mode fixed to {mode}" + (f" and the period to {int(period)} ps" if period is not None else "")
     sdc.write(f"# Written by make handoff from {source} with {fixed}\n")
