@@ -361,6 +361,33 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 1 edge at global route
      - 0, SRAMs as black boxes
      - 35,482 cells; VDD 1.31%, VSS 1.15%; tile 384 swapped
+   * - spares-plan-1
+     - tile and top, release 1.3
+     - plan only: free sites, units, leaves, islands
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5 islands in the tile, 34 at the top, 15 cells each
+   * - tile-spare-1
+     - tile, release 1.3
+     - spare ECO of the released routed tile, hold repair, project checks, sign-off
+     - sign-off +118.7
+     - 0
+     - sign-off +12.9
+     - not run (incremental)
+     - 0
+     - 17,760 cells, 57.93%; 75 spares, 21 hold cells
+   * - top-spare-1
+     - top, release 1.3
+     - spare ECO of release 1.1's routed top, hold repair, project checks, sign-off
+     - sign-off +12.8 (flat +6.9; ``te_req_ready`` +9.5)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - not run (incremental)
+     - 0, SRAMs as black boxes
+     - 34,625 cells; 510 spares, 15 hold cells; VDD 1.16%, VSS 0.96%
 
 Records of the runs that decided something:
 
@@ -394,3 +421,6 @@ Records of the runs that decided something:
 - `top900-1 <top900-1.rst>`_
 - `top900-2 <top900-2.rst>`_
 - `release-5 <release-5.rst>`_
+- `spares-plan-1 <spares-plan-1.rst>`_
+- `tile-spare-1 <tile-spare-1.rst>`_
+- `top-spare-1 <top-spare-1.rst>`_
