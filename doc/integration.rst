@@ -151,7 +151,12 @@ tile-spare-1 and top-spare-1 (the plan in spares-plan-1).
   would need spares of several regions and long wires.
 - Timing. Flat timing of the whole block at SS reads +6.9 ps at ``u_prob_pipe.u_ds_b.u_exp.scaled_value[17]``
   (+11.0 ps in release 1.1; island ``prob5`` stitches in ahead of that register), ``te_req_ready`` +9.5 ps
-  (+9.75 ps), the loop +118.6 ps in all 128 lanes as before, and hold at FF +7.0 ps as before.
+  (+9.75 ps), the loop +118.6 ps in all 128 lanes as before, and hold at FF +7.0 ps as before. Sign-off: tile
+  setup +118.7 ps and hold +12.9 ps, top +12.8 ps and +6.8 ps. The spare flops' clock stubs raise the top's clock
+  slew at TT to 33.0 ps and its skew to 34.9 ps.
+- Power and drop, workload at TT: the tile 2.852 mW (2.838 in release 1.1), the block 84.70 mW (84.50). The
+  spares add 0.004 mW of clock power and 0.0001 mW of leakage in each tile, 0.025 mW and 0.0004 mW in the top's
+  own cells; their tied gates do not switch. Static drop is unchanged: tile 0.10%, top VDD 1.16% and VSS 0.96%.
 
 Outline and pins
 ----------------
