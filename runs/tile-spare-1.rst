@@ -30,6 +30,9 @@ net but the 15 chain links, and repaired hold at the flow's 16 ps margin: 21 hol
 0 violations. The links' worst shift-mode hold went from 0.0 ps to 23.9 ps before routing; the tile's worst,
 13.1 ps at FF after routing, is on released paths that the repair may not touch (14.2 ps in the released tile).
 
+Read once from the routed database: 75 of 75 spares are dont_touch. The DEF does not carry the flag, and no
+check of the project reads it.
+
 Sign-off's [frozen] check against the released routed DEF:
 
 .. code-block:: text

@@ -26,6 +26,9 @@ named released register (``PORT_REFERENCE``), ``u_prob_pipe.u_ds_a.u_exp.scaled_
 the mean at SS, TT and FF together in the released top (3.1 ps from it), and this build was made with it. The
 islands did not change.
 
+Read once from the routed database: 510 of 510 spares are dont_touch. The DEF does not carry the flag, and no
+check of the project reads it.
+
 Sign-off's [frozen] check against release 1.1's routed DEF:
 
 .. code-block:: text
