@@ -31,6 +31,22 @@ atb_tile_900,setup_slack_ns,0.012617
 atb_tile_900,synth_cells,15318
 atb_tile_900,timed_endpoints,11011
 atb_tile_900,wire_length_um,78112.5
+atb_tile_spare,bench_drain_cycles,154
+atb_tile_spare,bench_ds_latency_cycles,11
+atb_tile_spare,bench_late_drain_cycles,150
+atb_tile_spare,bench_pass_cycles,256
+atb_tile_spare,cell_area_um2,2423.65
+atb_tile_spare,core_area_um2,4213.47
+atb_tile_spare,die_area_um2,4363.65
+atb_tile_spare,excepted_endpoints,0
+atb_tile_spare,exceptions,1
+atb_tile_spare,hold_slack_ns,0.01287
+atb_tile_spare,period_ns,1.25
+atb_tile_spare,power_mw,2.85157
+atb_tile_spare,setup_slack_ns,0.118712
+atb_tile_spare,synth_cells,15318
+atb_tile_spare,timed_endpoints,11041
+atb_tile_spare,wire_length_um,78263.3
 atb_top,bench_drain_cycles,154
 atb_top,bench_ds_latency_cycles,11
 atb_top,bench_late_drain_cycles,150
@@ -79,3 +95,19 @@ atb_top_eco,setup_slack_ns,0.016814
 atb_top_eco,synth_cells,17788
 atb_top_eco,timed_endpoints,21660
 atb_top_eco,wire_length_um,427883
+atb_top_spare,bench_drain_cycles,154
+atb_top_spare,bench_ds_latency_cycles,11
+atb_top_spare,bench_late_drain_cycles,150
+atb_top_spare,bench_pass_cycles,256
+atb_top_spare,cell_area_um2,4224.38
+atb_top_spare,core_area_um2,36394.1
+atb_top_spare,die_area_um2,76363
+atb_top_spare,excepted_endpoints,0
+atb_top_spare,exceptions,1
+atb_top_spare,hold_slack_ns,0.00678
+atb_top_spare,period_ns,1.25
+atb_top_spare,power_mw,84.7049
+atb_top_spare,setup_slack_ns,0.012825
+atb_top_spare,synth_cells,17788
+atb_top_spare,timed_endpoints,21864
+atb_top_spare,wire_length_um,428898
