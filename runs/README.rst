@@ -388,6 +388,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run (incremental)
      - 0, SRAMs as black boxes
      - 34,625 cells; 510 spares, 15 hold cells; VDD 1.16%, VSS 0.96%
+   * - release-6
+     - tile and top, release 1.3
+     - release 1.3 from a clean checkout with releases 1.0 to 1.2, sign-off and the release runs
+     - sign-off tile +118.7, top +12.8 (flat +6.9; ``te_req_ready`` +9.5)
+     - 0
+     - sign-off tile +12.9, top +6.8 (flat +7.0)
+     - not run (incremental)
+     - 0, SRAMs as black boxes
+     - 34,625 cells; 34 top and 5 tile islands; VDD 1.16%, VSS 0.96%
 
 Records of the runs that decided something:
 
@@ -424,3 +433,4 @@ Records of the runs that decided something:
 - `spares-plan-1 <spares-plan-1.rst>`_
 - `tile-spare-1 <tile-spare-1.rst>`_
 - `top-spare-1 <top-spare-1.rst>`_
+- `release-6 <release-6.rst>`_

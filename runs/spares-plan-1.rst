@@ -53,6 +53,11 @@ Registers and clock
    top:  3,083 registers, mean arrival 375.6 ps at SS and 225.8 ps at FF
          171 register leaves: 28 behind a clock gate, 1 the reference register's, 142 ungated within the bound
 
+Every register leaf, with its kind, sink count and the mean arrival of its sinks at SS and FF, is listed in
+``build/spare_plan/LEVEL/spare_plan.rpt`` (lines ``leaf``); the leaves that the islands join, with their
+arrivals, are in the islands' table below. The ungated leaves' mean arrivals lie at 172.2 to 175.3 ps at SS and
+102.0 to 104.2 ps at FF in the tile, and at 357.6 to 388.6 ps at SS and 212.9 to 237.1 ps at FF at the top.
+
 Register centroids of the units, in um:
 
 .. code-block:: text
