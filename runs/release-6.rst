@@ -57,4 +57,13 @@ Release runs
 
 .. code-block:: text
 
-RELEASE_RUNS
+   signoff run signoff/atb_tile_spare.toml --release --out build/signoff_release_atb_tile_spare
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atb_tile_spare: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+   signoff run signoff/atb_top_spare.toml --release --out build/signoff_release_atb_top_spare
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atb_top_spare: 33 passed; not applicable: antenna
+
+The tile's release run ran beside the top's ``--record`` run, and the top's release run after the whole run.
+``signoff/pending`` is empty.
