@@ -143,6 +143,7 @@ of 154 beats or more never meet case 3. A stream in which every pass ends with a
 
 A beat without ``te_req_first`` while no pass is open (after reset, after a last beat, after an overrun and after
 a cut) is accepted and returns dS, but is not accumulated. The next beat with ``te_req_first`` starts a pass.
+From release 1.4 such a beat sets ``beat_dropped`` in the status word.
 
 Fabric port
 -----------
@@ -340,6 +341,9 @@ Status word
    * - 5
      - ``frame_error``
      - sticky: a malformed fabric packet or a dropped beat
+   * - 6
+     - ``beat_dropped``
+     - sticky: a stream beat was taken and not accumulated because no pass was open (release 1.4)
    * - [17:16]
      - ``bank0_state``
      - state code of bank 0
@@ -355,9 +359,24 @@ Status word
    * - 25
      - ``stream_discard``
      - beats are not accumulated until the next first beat
+   * - [31:28]
+     - ``revision``
+     - 1 in release 1.4, 0 in releases 1.0 to 1.3
 
-Other bits read 0. Every sticky bit is cleared by reset and by ``STATUS_CLEAR``, and setting wins over clearing
-in the same cycle.
+Other bits read 0, and so do bit 6 and the revision field before release 1.4. Every sticky bit is cleared by reset
+and by ``STATUS_CLEAR`` with its mask bit (header bit 32 + n for bit n), and setting wins over clearing in the same
+cycle.
+
+The status beat of a ``STATUS_READ`` carries the status word as it stands after the edge at which its response
+header is taken. Bits 0 to 5 are set at the edge that accepts the beat or packet that sets them. ``beat_dropped``
+is set one edge later, at the first rising edge after the accepting edge, so a ``STATUS_READ`` shows it if its
+response header is taken at that edge or later.
+
+``beat_dropped`` is set by a beat without ``te_req_first`` that is accepted while no pass is open: after reset,
+after a pass's last beat, after an overrun or after a cut, until the next first beat. Such a beat returns its dS
+and is not accumulated (see Refusal). A first beat, a beat of an open pass and the 257th beat of a pass, which
+closes it as an overrun, do not set it, and neither does a refused beat. A beat taken at the edge that samples
+``rst_n`` low does not set it either, since the reset clears the bit at the next edge.
 
 Errors
 ------

@@ -892,3 +892,32 @@ and ``atb_top``. Release 1.2 keeps its layouts without spares.
   the mean than any released register, and a fix that rewires it would then move every port budget.
 
 The plan, the free sites and the islands are in run spares-plan-1; the ECOs in runs tile-spare-1 and top-spare-1.
+
+Release 1.4: a metal-only fix on the spares
+-------------------------------------------
+
+Release 1.4 is release 1.3's top at 800 MHz with the status word's ``beat_dropped`` bit and ``revision`` field
+(interface specification, Status word), made on release 1.3's spares in the metal and via layers alone, as a fix
+after tape-out would be. Every cell of release 1.3, fillers and taps included, stays where it is and as it is;
+only wires and vias of M1 to M5 change. The level ``atb_top_metal`` keeps the cell ``atb_top`` over release 1.3's
+spare tile, and no port changes. The 900 MHz grade has no spares and stays at release 1.2.
+
+- The function is a pair of patches in ``eco/metal/``, applied after release 1.1's pair, which the Makefile names
+  one by one, to a copy of their own (``build/metal_source``). Release 1.1's patched copy, from which releases 1.1
+  to 1.3 and the grade are built, is unchanged, and ``make check-eco-source`` compares it with its released file
+  digests (``eco/cut_pass.sha256``).
+- ``beat_dropped`` is set one edge after the accepting edge, from the first flag stage of the probability pipeline
+  (``stage_valid[0]`` without ``stage_accumulate[0]`` or ``stage_last[0]``), never from a ``te_req_*`` input, so
+  the ``te_req_ready`` cone is untouched. Its clear and mask take the terms of bits 0 to 5. The revision's 1 is the
+  status select itself on response bit 28.
+- The patched RTL is synthesized (the equivalence reference), and its changed cones are mapped by hand onto 12
+  spare gates and 2 spare flops of six islands near the stream, status and fabric registers (run metal-patch-1).
+  The used flops keep their clock leaves and chain places, so the tree and full scan are release 1.3's.
+- The flow stage (``flow/metal_eco.tcl`` with ``flow/atb_top/metal_eco.tcl``) moves the spare pins from the ties
+  onto released and new nets and stops if any cell differs. The router moves wires that are in its way, so the
+  changed nets are routed in a session of their own in which every other net is a special net with its shapes
+  fixed (``flow/metal_route.tcl``), on M2 to M5. Their wiring is spliced into the edited DEF and rebuilt in the
+  edited database, whose DEF must equal the spliced one (``flow/splice_def.py``, ``flow/metal_finish.tcl``).
+- Sign-off compares the layout with release 1.3's (``[frozen]``): ports, pins, pin order, outline, base layers,
+  clock tree and the layers from V5 up are kept, with no exception. ``scripts/mask_list.py`` lists which GDS layers
+  of the merged top differ from release 1.3's and fails if one outside M1 to M5 and V1 to V4 does.
