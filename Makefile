@@ -19,6 +19,9 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	top-900-route top-900 spare-plan tile-spare top-spare flat-timing-spare check-slvt-spare scan-shift-spare \
 	reset-x-spare check-floorplan-spare check-reservation-spare check-spares check-spares-tile check-spares-top \
 	signoff-tile-spare signoff-top-spare \
+	check-eco-source top-metal mask-list flat-timing-metal check-slvt-metal scan-shift-metal reset-x-metal \
+	check-floorplan-metal check-reservation-metal check-spares-metal signoff-top-metal function-metal \
+	metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants \
 	adder-proof
 
 all: tile top
@@ -185,7 +188,9 @@ $(eval $(call top_rules,$(TOP),$(TILE),$(TOP_RTL),0,,))
 # the released top's routed database takes on the resynthesized cones of the registers that it changes.
 ECO := build/atb_top_eco
 ECO_SOURCE := build/eco_source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's two patches, by name. Releases 1.1 to 1.3 and the grade build from these alone; a later release's
+# patches stand in folders of their own below eco/.
+ECO_PATCHES := eco/cut_pass.patch eco/cut_pass_bench.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 ECO_LIBERTY := $(SYNTH_LIBS) $(SRAM_LIBS) $(TILE)/atb_tile_ss.lib
 
@@ -510,14 +515,16 @@ check-reservation-spare:
 	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(TOP_SPARE)/route.def \
 	  RESERVATION_GDS=$(TOP_SPARE)/atb_top.gds RESERVATION_LEF=$(TOP_SPARE)/atb_top.lef
 
-# spare_check LEVEL, BUILD FOLDER, PORT REFERENCE: the spare cells of one routed level, and its spare map
+# spare_check LEVEL, BUILD FOLDER, PORT REFERENCE, CHECK FOLDER if not $(SPARE_CHECKS), USED SPARES: the spare cells
+# of one routed level, and its spare map
 define spare_check
-	@mkdir -p $(SPARE_CHECKS)
+	@mkdir -p $(or $(4),$(SPARE_CHECKS))
 	@status=0; \
-	PORT_REFERENCE='$(3)' LEVEL=$(1) DEF=$(2)/route.def SPEF=$(2)/route.spef SPARE_MAP=$(SPARE_CHECKS)/spare_map_$(1).txt \
+	PORT_REFERENCE='$(3)' USED_SPARES='$(5)' LEVEL=$(1) DEF=$(2)/route.def SPEF=$(2)/route.spef \
+	  SPARE_MAP=$(or $(4),$(SPARE_CHECKS))/spare_map_$(1).txt \
 	  TILE_BUILD=$(TILE_SPARE) $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_spares.tcl \
-	  > $(SPARE_CHECKS)/check_spares_$(1).log 2>&1 || status=1; \
-	grep -E '^(ok|FAIL|unit|SPARE CHECK)|^\[ERROR|^Error' $(SPARE_CHECKS)/check_spares_$(1).log; \
+	  > $(or $(4),$(SPARE_CHECKS))/check_spares_$(1).log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|unit|used|SPARE CHECK)|^\[ERROR|^Error' $(or $(4),$(SPARE_CHECKS))/check_spares_$(1).log; \
 	exit $$status
 endef
 
@@ -538,6 +545,128 @@ signoff-tile-spare: tile-spare
 # The spare top is signed off after its tile, whose run the levels check reads.
 signoff-top-spare: top-spare
 	$(SIGNOFF) run signoff/atb_top_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# RELEASE 1.4: METAL-ONLY FIX
+# Release 1.3's top with the status word's beat_dropped bit and revision field, made on its spares in the metal and
+# via layers alone. The change is a pair of patches in eco/metal/, applied after release 1.1's to a copy of its own.
+METAL := build/atb_top_metal
+METAL_SOURCE := build/metal_source
+METAL_PATCHES := $(ECO_PATCHES) eco/metal/beat_dropped.patch eco/metal/beat_dropped_bench.patch
+METAL_TOP_RTL := $(addprefix $(METAL_SOURCE)/,$(TOP_RTL))
+
+$(METAL_SOURCE)/source.stamp: always
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(METAL_PATCHES)
+
+$(METAL_SOURCE)/patched: $(METAL_SOURCE)/source.stamp
+	rm -rf $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb
+	cp -r rtl tb $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# Release 1.1's patched copy, from which releases 1.1 to 1.3 and the grade are built, must stay as it was released:
+# its files' digests are listed in eco/cut_pass.sha256.
+check-eco-source: $(ECO_SOURCE)/patched
+	cd $(ECO_SOURCE) && sha256sum --quiet -c $(CURDIR)/eco/cut_pass.sha256 && \
+	  test "$$(find rtl tb -type f | sort)" = "$$(awk '{print $$2}' $(CURDIR)/eco/cut_pass.sha256 | sort)" || \
+	  { echo "ECO SOURCE FAIL: release 1.1's patched copy differs from its release"; exit 1; }
+	@echo "ECO SOURCE PASS: release 1.1's patched copy is the released one"
+
+# The patched RTL, synthesized as release 1.1's was, over the spare tile's views: the reference of the equivalence
+# check and the netlist from which the fix's gates are taken.
+$(METAL)/synth.stamp: $(METAL_SOURCE)/patched $(TILE_SPARE_VIEWS) always
+	@scripts/stamp.sh $@ $(METAL_TOP_RTL) constraints/atb_top.sdc $(SYNTH_INPUTS) $(TILE_SPARE)/atb_tile_ss.lib \
+	  $(TILE_SPARE)/atb_tile.lef margin=$(ECO_SYNTH_MARGIN)
+
+$(METAL)/synth.v: $(METAL)/synth.stamp
+	$(call synthesize,atb_top,$(METAL_TOP_RTL),$(TILE_SPARE)/atb_tile_ss.lib $(SRAM_LIBS),$(TOP_SPARE_MACRO_LEFS),$(ECO_SYNTH_MARGIN),$(METAL))
+
+# The change itself, on release 1.3's routed top: the rewiring (flow/metal_eco.tcl with flow/atb_top/metal_eco.tcl),
+# a routing session for the changed nets alone (flow/metal_route.tcl), their wiring spliced into the edited DEF,
+# which must hold exactly release 1.3's cells (flow/splice_def.py), and the same wiring rebuilt in the edited
+# database, whose DEF must equal the spliced one, and extracted (flow/metal_finish.tcl).
+$(METAL)/metal_edit.stamp: $(TOP_SPARE)/route.odb always
+	@scripts/stamp.sh $@ $(TOP_SPARE)/route.odb $(PNR_INPUTS) flow/metal_eco.tcl flow/atb_top/metal_eco.tcl \
+	  flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(METAL)/metal_edit.def: $(METAL)/metal_edit.stamp
+	METAL_START=$(TOP_SPARE) $(call place_and_route,atb_top,metal_eco,$(METAL))
+
+$(METAL)/metal_routed.def: $(METAL)/metal_edit.def flow/metal_route.tcl
+	$(call place_and_route,atb_top,metal_route,$(METAL))
+
+$(METAL)/route.stamp: $(METAL)/metal_routed.def always
+	@scripts/stamp.sh $@ $(METAL)/metal_routed.def $(METAL)/metal_wires.txt $(METAL)/metal_edit.def \
+	  $(TOP_SPARE)/route.def flow/splice_def.py flow/metal_finish.tcl flow/report.tcl flow/image.tcl
+
+$(METAL)/route.odb: $(METAL)/route.stamp
+	$(PYTHON) flow/splice_def.py $(TOP_SPARE)/route.def $(METAL)/metal_edit.def $(METAL)/metal_routed.def \
+	  $(METAL)/metal_nets.txt $(METAL)/metal.def
+	$(call place_and_route,atb_top,metal_finish,$(METAL))
+	$(call report,atb_top,route,$(METAL))
+	$(call draw,atb_top,route,$(TOP_SPARE_MACRO_LEFS),$(METAL))
+
+$(METAL)/gds.stamp: $(METAL)/route.odb $(TILE_SPARE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(METAL)/route.def $(TILE_SPARE)/atb_tile.gds $(TOP_SPARE_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(METAL)/atb_top.gds: $(METAL)/gds.stamp
+	$(call stream,atb_top,$(TOP_SPARE_MACRO_LEFS),$(TILE_SPARE)/atb_tile.gds,$(SRAM_LEFS),$(METAL))
+
+$(METAL)/views.stamp: $(METAL)/route.odb always
+	@scripts/stamp.sh $@ $(METAL)/route.odb $(METAL)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) \
+	  flow/views.tcl flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(METAL)/atb_top_full.lef $(METAL)/atb_top_ss.lib $(METAL)/atb_top_tt.lib $(METAL)/atb_top_ff.lib &: \
+  $(METAL)/views.stamp
+	$(call views,atb_top,$(METAL))
+	mv $(METAL)/atb_top.lef $(METAL)/atb_top_full.lef
+
+# The abstract of the metal top must be the released one. Read back from DEF, the layout lists its supply pins
+# first, so the pins are compared in any order, and the released file is kept.
+$(METAL)/atb_top.lef: $(METAL)/atb_top_full.lef $(METAL)/route.odb $(TOP)/atb_top.lef flow/abstract.py \
+  scripts/same_abstract.py
+	$(PYTHON) flow/abstract.py $(METAL)/atb_top_full.lef $(METAL)/route.def $(TECH_LEF) $(METAL)/atb_top_abstract.lef
+	$(PYTHON) scripts/same_abstract.py $(METAL)/atb_top_abstract.lef $(TOP)/atb_top.lef
+	cp $(TOP)/atb_top.lef $@
+
+METAL_STAGES := $(addprefix $(METAL)/,metal_edit.def metal_routed.def route.odb atb_top_full.lef atb_top_ss.lib \
+  atb_top_tt.lib atb_top_ff.lib)
+$(METAL_STAGES): private export TILE_BUILD := $(TILE_SPARE)
+$(METAL_STAGES): private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
+
+top-metal: $(METAL)/atb_top.gds $(METAL)/atb_top.lef
+
+# The masks: each GDS layer of the merged top, against release 1.3's
+$(METAL)/mask_list.txt: $(METAL)/atb_top.gds $(TOP_SPARE)/atb_top.gds scripts/mask_list.py
+	$(PYTHON) scripts/mask_list.py $(TOP_SPARE)/atb_top.gds $(METAL)/atb_top.gds atb_top $@
+
+mask-list: $(METAL)/mask_list.txt
+
+# The project's checks on the metal top's whole block, as for release 1.3, with release 1.4's source
+METAL_CHECKS := build/checks_metal
+METAL_CHECK_FLAGS := CHECKS=$(METAL_CHECKS) TOP_BUILD=$(METAL) TILE_BUILD=$(TILE_SPARE) CHECK_SOURCE=$(METAL_SOURCE)
+
+flat-timing-metal check-slvt-metal scan-shift-metal reset-x-metal: %-metal: $(METAL_SOURCE)/patched
+	$(MAKE) --no-print-directory $* $(METAL_CHECK_FLAGS)
+
+flat-timing-metal: private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
+
+check-floorplan-metal:
+	$(call check_floorplan,atb_top,$(METAL)/route.def,$(TOP_SPARE_MACRO_LEFS))
+
+check-reservation-metal:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(METAL)/route.def \
+	  RESERVATION_GDS=$(METAL)/atb_top.gds RESERVATION_LEF=$(METAL)/atb_top.lef
+
+# The spares of the metal top, the used ones listed, with its map
+METAL_USED_SPARES := spare_stream2_nand20 spare_stream2_nor20 spare_status2_flop0 spare_status2_nor20 \
+  spare_status2_nor21 spare_status2_aoi22 spare_status2_inv0 spare_status1_flop0 spare_status1_oai22 spare_drain2_inv1 \
+  spare_fabric1_inv1 spare_fabric1_oai22 spare_fabric2_inv0 spare_fabric2_nand20
+
+check-spares-metal:
+	$(call spare_check,atb_top,$(METAL),$(TOP_SPARE_REFERENCE),$(METAL_CHECKS),$(METAL_USED_SPARES))
+
+signoff-top-metal: top-metal
+	$(SIGNOFF) run signoff/atb_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 HANDOFF := build/handoff
@@ -562,7 +691,7 @@ endef
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
 handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900 tile-spare top-spare \
-  check-slvt-spare
+  check-slvt-spare top-metal check-slvt-metal mask-list
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
 	done
@@ -579,6 +708,12 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	    || { echo "the spare release's loop report is older than $$layout: make flat-timing-spare"; exit 1; }; \
 	  [ $(SPARE_CHECKS)/spare_map_atb_top.txt -nt $$layout ] && [ $(SPARE_CHECKS)/spare_map_atb_tile.txt -nt $$layout ] \
 	    || { echo "the spare maps are older than $$layout: make check-spares"; exit 1; }; \
+	done
+	@for layout in $(TILE_SPARE)/route.odb $(METAL)/route.odb; do \
+	  [ $(METAL_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "the metal top's loop report is older than $$layout: make flat-timing-metal"; exit 1; }; \
+	  [ $(METAL_CHECKS)/spare_map_atb_top.txt -nt $$layout ] \
+	    || { echo "the metal top's spare map is older than $$layout: make check-spares-metal"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	$(call handoff_level,atb_tile,$(TILE),atb_tile,1250)
@@ -623,6 +758,15 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(SPARE_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_spare/spare_map.txt
 	$(PYTHON) scripts/spare_gds.py $(TOP_SPARE)/atb_top.gds $(TOP_SPARE)/route.def $(TILE_SPARE)/route.def atb_top \
 	  atb_tile $(HANDOFF)/atb_top_spare/spare_gds.rpt
+	$(call handoff_level,atb_top,$(METAL),atb_top_metal,1250)
+	cmp $(HANDOFF)/atb_top_metal/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(METAL_CHECKS)/loop_report.rpt $(METAL_CHECKS)/slvt.rpt $(METAL)/mask_list.txt $(HANDOFF)/atb_top_metal
+	grep -v '^atb_top ' $(HANDOFF)/atb_top_spare/scan_chains.txt > $(HANDOFF)/atb_top_metal/scan_chains.txt
+	LEVEL=atb_top DEF=$(METAL)/route.def OUT=$(HANDOFF)/atb_top_metal/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/atb_top_metal/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_metal.log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_atb_top_metal.log; exit 1; }
+	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(METAL_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_metal/spare_map.txt
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -661,15 +805,17 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # simulator under eco-bench-sim. eco-bench-verilator, which adds the lane checks in Verilator and takes five
 # minutes to build, runs outside CI.
 TEST_TARGETS := model-test function-tile function-top function-eco bench-sim bench-verilator refusal-test \
-  eco-bench-sim eco-refusal-test grade-test adder-proof survivors \
-  tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
+  eco-bench-sim eco-refusal-test grade-test function-metal metal-bench-sim metal-refusal-test metal-patch-mutants \
+  check-eco-source adder-proof survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare flat-timing check-slvt eco-flat-timing \
-  eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare check-spares handoff signoff-tile \
-  signoff-top signoff-eco signoff-tile-900 signoff-top-900 signoff-tile-spare signoff-top-spare check-floorplan \
+SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list flat-timing \
+  check-slvt eco-flat-timing eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare \
+  check-spares flat-timing-metal check-slvt-metal check-spares-metal handoff signoff-tile signoff-top signoff-eco \
+  signoff-tile-900 signoff-top-900 signoff-tile-spare signoff-top-spare signoff-top-metal check-floorplan \
   check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift eco-reset-x \
   check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900 check-floorplan-spare check-reservation-spare \
-  scan-shift-spare reset-x-spare
+  scan-shift-spare reset-x-spare check-floorplan-metal check-reservation-metal scan-shift-metal reset-x-metal \
+  check-eco-source
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
@@ -711,6 +857,15 @@ grade-test: $(GRADE_SOURCE)/patched $(ECO_SOURCE)/patched
 
 eco-bench-sim eco-bench-verilator eco-refusal-test: eco-%: $(ECO_SOURCE)/patched
 	$(MAKE) --no-print-directory $* $(ECO_SIM_FLAGS)
+
+# Release 1.4's testbench and RTL, patched copies of release 1.1's, and the mutants of its patch
+function-metal: $(METAL_SOURCE)/patched
+	$(SIGNOFF) run signoff/atb_top_metal.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_metal
+
+METAL_SIM_FLAGS := SIM_SOURCE=$(METAL_SOURCE)/ SIM_DESIGN=designs/atb_top_metal.json SIM_BUILD=build/sim_metal
+
+metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants: metal-%: $(METAL_SOURCE)/patched
+	$(MAKE) --no-print-directory $* $(METAL_SIM_FLAGS)
 
 # SIGNOFF_FLAGS="--release --record" makes the run a release and renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=

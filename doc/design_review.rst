@@ -371,3 +371,54 @@ register stood 1.18 ps away), so layouts with spares name a released register as
 (``PORT_REFERENCE``), and the spare check fails unless that register is the reference and within 5 ps of the
 mean at every corner; it was seen failing without it. dont_touch is set once the spares' pins are joined and is
 not written to the DEF; the integration notes say that a fix clears it first. Release 1.2 carries no spares.
+
+Release 1.4: the metal-only fix
+-------------------------------
+
+The plan for the status bit and the revision field on release 1.3's spares was read against the requirements,
+the released Makefile, flow, records and spare map, and the sign-off command's notes, by reading only, before any
+run. The set term was worked through the stated cases (dropped beat, overrun beat, cut, refused beat, reset edge)
+and found buildable from stage registers beside the stream islands, with about 16 gates against 44 in each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1 A third patch pair in ``eco/`` changes releases 1.1 to 1.3 and the grade
+     - The Makefile applied every ``eco/*.patch``, sorted by name, to the one patched copy from which release
+       1.1's resynthesis, the grade's source and release 1.3's design files are made. With release 1.4's pair
+       there, release 1.1's ECO stage stops on roots outside its plan, and widening the plan would put the new
+       function into every layer of 1.1 and 1.3 and give the grade revision 1.
+     - serious
+     - Release 1.1's two patches are named one by one. Release 1.4's pair is in ``eco/metal/``, out of reach of
+       that list, and applied after release 1.1's pair to a copy of its own (``build/metal_source``), from which
+       the metal top's design file, synthesis and checks read.
+     - ``make check-eco-source``: release 1.1's patched copy against its released digests
+       (``eco/cut_pass.sha256``); run metal-eco-1 rebuilt nothing of releases 1.0 to 1.3
+   * - Holding wires (noted)
+     - Release 1.3's incremental route rerouted 317 nets for 225 touched ones; the router moves any wire in its
+       way, so M6 to M9 could change and released nets could detour.
+     - minor
+     - The changed nets are routed in a session of their own in which every other net is special, with its
+       shapes fixed, and only on M2 to M5; their wiring is spliced back, and the layout's DEF must equal the
+       edited DEF with only those nets replaced.
+     - ``[frozen]`` with ``base_layers``, ``clock_tree`` and ``layers`` V5 to V9, and the ``nets_rerouted`` goal
+       of 35 (the change's own nets): 35 measured (metal-eco-1); the mask list
+   * - Bench runs (noted)
+     - The bench has the twelve runs that the design check allows, so new runs would fail it.
+     - minor
+     - The new cases go into existing runs.
+     - Release 1.4's bench, the same twelve runs (``designs/atb_top_metal.json``)
+   * - Spare floors (noted)
+     - The floors of 40 gates and 8 flops within reach for the stream, status, fabric and drain units would fail
+       on the first used flop if they counted only free spares.
+     - minor
+     - The floors count spares as placed; the metal top's check lists the used spares, holds each to its own
+       rules (inputs off the ties, a load, a flop's scan and clock as before) and writes what is free per island
+       and unit.
+     - ``make check-spares-metal`` (metal-eco-1); the integration notes

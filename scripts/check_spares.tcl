@@ -8,8 +8,14 @@
 # islands. The port budgets' reference register is a released one, shift and functional hold at the fast corner
 # are met on every sink of each joined leaf, and the tile stays within 58% utilization.
 #
+# A layout that a metal-only change has used spares of lists them in USED_SPARES. A listed gate takes its inputs
+# off the ties (an input may stay on its island's tie) and drives a load; a listed flop takes D off the low tie
+# and keeps its scan enable, chain and clock leaf. Every spare not listed is held to the rules above, and the
+# floors count the spares as placed.
+#
 # It writes the spare map (instance, cell, island, place, unit served, clock leaf and its arrivals, chain and
-# place in it) to SPARE_MAP, and ends with SPARE CHECK PASS or FAIL.
+# place in it, used or free) to SPARE_MAP, with what is free in each island and unit, and ends with SPARE CHECK
+# PASS or FAIL.
 source flow/lib.tcl
 source flow/$level/setup.tcl
 source flow/$level/spares.tcl
@@ -88,6 +94,18 @@ dict for {island cells} $islands {
   }
 }
 
+# USED SPARES
+set used {}
+if {[info exists ::env(USED_SPARES)]} {
+  foreach name $::env(USED_SPARES) {
+    if {![regexp {^spare_(\w+?)_(\w+)$} $name -> island kind] || ![dict exists $islands $island $kind]} {
+      fail "$name is listed as a used spare but is no spare cell"
+      continue
+    }
+    dict set used $name 1
+  }
+}
+
 # TIES AND OUTPUTS
 proc tie_net {cells kind pin} {
   if {![dict exists $cells $kind]} {
@@ -107,6 +125,30 @@ dict for {island cells} $islands {
   }
   dict for {kind inst} $cells {
     if {$kind in {tielo tiehi}} continue
+    if {[dict exists $used [$inst getName]]} {
+      set inputs 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+          if {$net eq "NULL"} {
+            fail "used spare [$inst getName]/$pin is on no net"
+          } elseif {[$net getName] ni [list $lo $hi]} {
+            incr inputs
+          } elseif {[string match flop* $kind]} {
+            fail "used spare flop [$inst getName]/D is still on a tie"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+      if {!$inputs || !$loads} {
+        fail "[$inst getName] is listed as used but has $inputs inputs off its ties and $loads loads"
+        incr untied
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
@@ -139,7 +181,10 @@ dict for {island cells} $islands {
   }
 }
 if {!$untied && !$loaded} {
-  pass "[dict size $islands] islands: every gate input on its island's tie, every gate output open"
+  pass "[dict size $islands] islands: every free gate input on its island's tie, every free gate output open"
+}
+if {[dict size $used]} {
+  pass "[dict size $used] used spares, each with inputs off its ties and a load: [join [dict keys $used]]"
 }
 
 # SCAN ENABLE
@@ -299,6 +344,7 @@ if {[regexp {(^|/)spare_} $reference]} {
 set unit_of {}
 set island_distance {}
 set unit_near {}
+set free_count {}
 foreach unit $spare_units {
   lassign $unit name patterns count
   set names [expr {$count > 1 ? [lmap i [lsearch -all [lrepeat $count x] x] {string cat $name $i}] : [list $name]}]
@@ -354,17 +400,26 @@ foreach unit $spare_units {
       continue
     }
     incr near
-    foreach kind [dict keys [dict get $islands $island]] {
+    dict for {kind inst} [dict get $islands $island] {
+      set state [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]
       if {[string match flop* $kind]} {
         incr flops
+        dict incr free_count "$name flops $state"
       } elseif {$kind ni {tielo tiehi}} {
         incr gates
+        dict incr free_count "$name gates $state"
       }
     }
   }
   dict set unit_near $name [list $gates $flops]
   puts [format "unit %s: %d of %d islands, %d spare gates and %d spare flops, within %.0f um of the registers they\
     serve" $name $near $count $gates $flops $spare_reach]
+  if {[dict size $used]} {
+    set counts [lmap key {"gates used" "flops used" "gates free" "flops free"} {
+      expr {[dict exists $free_count "$name $key"] ? [dict get $free_count "$name $key"] : 0}
+    }]
+    puts [format "used in unit %s: %d gates and %d flops; free: %d gates and %d flops" $name {*}$counts]
+  }
 }
 # The specification's floor: at the top, at least 24 islands, and spares for a change of 40 gates and 8 flops
 # near the stream interface, the status word, the fabric decoder and the drain sequencer; in the tile, one island
@@ -392,8 +447,8 @@ dict for {island cells} $islands {
 # SPARE FLOPS AND THE MAP
 set map [open $map_file w]
 puts $map "# Spare cells of $level, written by scripts/check_spares.tcl from $def_file"
-puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %s" instance cell island x_um y_um unit \
-  reach_um clock_leaf ss_ps tt_ps ff_ps chain]
+puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %-8s %s" instance cell island x_um y_um \
+  unit reach_um clock_leaf ss_ps tt_ps ff_ps chain use]
 set leaves {}
 set flop_faults 0
 dict for {island cells} $islands {
@@ -441,8 +496,9 @@ dict for {island cells} $islands {
       }
     }
     set reach [expr {[dict exists $island_distance $island] ? [dict get $island_distance $island] : "-"}]
-    puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %s" [$inst getName] $master $island [um $x] \
-      [um $y] $unit $reach $leaf {*}$times $chain]
+    set use [expr {[dict exists $used [$inst getName]] ? "used" : ($kind in {tielo tiehi} ? "tie" : "free")}]
+    puts $map [format "%-28s %-22s %-10s %9s %9s %-8s %8s %-34s %8s %8s %8s %-8s %s" [$inst getName] $master $island \
+      [um $x] [um $y] $unit $reach $leaf {*}$times $chain $use]
   }
 }
 close $map
