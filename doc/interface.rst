@@ -368,9 +368,11 @@ and by ``STATUS_CLEAR`` with its mask bit (header bit 32 + n for bit n), and set
 cycle.
 
 The status beat of a ``STATUS_READ`` carries the status word as it stands after the edge at which its response
-header is taken. Bits 0 to 5 are set at the edge that accepts the beat or packet that sets them. ``beat_dropped``
-is set one edge later, at the first rising edge after the accepting edge, so a ``STATUS_READ`` shows it if its
-response header is taken at that edge or later.
+header is taken. ``pass_overrun`` is set at the edge that accepts the overrun beat. ``beat_dropped`` is set at the
+first rising edge after the edge that accepts the dropped beat, so a ``STATUS_READ`` shows it if its response
+header is taken at that edge or later. A ``STATUS_CLEAR`` clears at one edge, and its response header is loaded
+at the next edge, or later while the response port still holds an earlier response. A bit set at the clearing
+edge stays set.
 
 ``beat_dropped`` is set by a beat without ``te_req_first`` that is accepted while no pass is open: after reset,
 after a pass's last beat, after an overrun or after a cut, until the next first beat. Such a beat returns its dS
