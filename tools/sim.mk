@@ -9,7 +9,7 @@ SIM_RTL = $(SIM_SOURCE)rtl/atb_pkg.sv \
 BENCH_FILES = $(addprefix $(SIM_SOURCE),tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_lane_checks.sv tb/atb_tb.sv)
 MODEL_FILES = $(addprefix $(SIM_SOURCE),tb/atb_model_pkg.sv tb/atb_model_test.sv)
 
-.PHONY: model-test bench-sim bench-verilator refusal-test survivors
+.PHONY: model-test bench-sim bench-verilator refusal-test survivors patch-mutants
 
 # Model unit test in both simulators; each must also fail on a corrupted expectation.
 model-test:
@@ -82,3 +82,11 @@ survivors:
 	$(PYTHON) scripts/survivors.py scripts/survivors.json $(SIM_BUILD)/survivors designs/atb_top.json \
 	  "$(SIM) sim --top atb_tb --seed 1" -- $(SIM_RTL) -- tb/atb_model_pkg.sv tb/atb_tb_pkg.sv tb/atb_tb.sv \
 	  tb/atb_port_trace.sv
+
+# Each mutant of release 1.4's patch, applied to the patched copy in SIM_SOURCE, against the bench runs named for
+# it. Every mutant must be caught and the unchanged copy must pass all runs.
+PATCH_MUTANTS ?= eco/metal/mutants.json
+patch-mutants:
+	mkdir -p $(SIM_BUILD)
+	$(PYTHON) scripts/patch_mutants.py $(PATCH_MUTANTS) $(SIM_BUILD)/patch_mutants $(SIM_DESIGN) "$(SIM_SOURCE)" \
+	  "$(SIM) sim --top atb_tb --seed 1" -- $(SIM_RTL) -- $(BENCH_FILES)
