@@ -21,8 +21,8 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	signoff-tile-spare signoff-top-spare \
 	check-eco-source top-metal mask-list flat-timing-metal check-slvt-metal scan-shift-metal reset-x-metal \
 	check-floorplan-metal check-reservation-metal check-spares-metal signoff-top-metal function-metal \
-	metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants \
-	adder-proof
+	metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants signoff-runs signoff-lane-released \
+	signoff-lane-grade-spare adder-proof
 
 all: tile top
 
@@ -810,8 +810,7 @@ TEST_TARGETS := model-test function-tile function-top function-eco bench-sim ben
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list flat-timing \
   check-slvt eco-flat-timing eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare \
-  check-spares flat-timing-metal check-slvt-metal check-spares-metal handoff signoff-tile signoff-top signoff-eco \
-  signoff-tile-900 signoff-top-900 signoff-tile-spare signoff-top-spare signoff-top-metal check-floorplan \
+  check-spares flat-timing-metal check-slvt-metal check-spares-metal handoff signoff-runs check-floorplan \
   check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift eco-reset-x \
   check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900 check-floorplan-spare check-reservation-spare \
   scan-shift-spare reset-x-spare check-floorplan-metal check-reservation-metal scan-shift-metal reset-x-metal \
@@ -881,3 +880,19 @@ signoff-eco: eco eco-views
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)
+
+# The eight sign-off runs, two at a time with 7 threads each, on layouts already built. A top's run reads its
+# tile's, so each tile goes ahead of its tops in its lane, and the metal top, over the spare tile, goes last.
+SIGNOFF_LANES := signoff-lane-released signoff-lane-grade-spare
+
+signoff-runs:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(SIGNOFF_LANES) || status=1; \
+	MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-top-metal || status=1; \
+	exit $$status
+
+signoff-lane-released:
+	@MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-tile signoff-top signoff-eco
+
+signoff-lane-grade-spare:
+	@MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-tile-900 signoff-tile-spare signoff-top-900 signoff-top-spare
