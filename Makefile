@@ -22,7 +22,7 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	check-eco-source top-metal mask-list flat-timing-metal check-slvt-metal scan-shift-metal reset-x-metal \
 	check-floorplan-metal check-reservation-metal check-spares-metal signoff-top-metal function-metal \
 	metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants signoff-runs signoff-lane-released \
-	signoff-lane-grade-spare adder-proof
+	signoff-lane-grade-spare test-changed test-rest adder-proof
 
 all: tile top
 
@@ -633,7 +633,12 @@ METAL_STAGES := $(addprefix $(METAL)/,metal_edit.def metal_routed.def route.odb 
 $(METAL_STAGES): private export TILE_BUILD := $(TILE_SPARE)
 $(METAL_STAGES): private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
 
-top-metal: $(METAL)/atb_top.gds $(METAL)/atb_top.lef
+# The change's region, its nets highlighted
+$(METAL)/metal_change.png: $(METAL)/route.odb flow/metal_image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_BUILD=$(METAL) IMAGE_LEFS="$(TOP_SPARE_MACRO_LEFS)" $(OPENROAD) -gui -no_splash \
+	  -exit flow/metal_image.tcl > $(METAL)/metal_image.log 2>&1 || { tail -5 $(METAL)/metal_image.log; exit 1; }
+
+top-metal: $(METAL)/atb_top.gds $(METAL)/atb_top.lef $(METAL)/metal_change.png
 
 # The masks: each GDS layer of the merged top, against release 1.3's
 $(METAL)/mask_list.txt: $(METAL)/atb_top.gds $(TOP_SPARE)/atb_top.gds scripts/mask_list.py
@@ -804,9 +809,12 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # The changed top's bench runs in Verilator under function-eco, and with the lane checks in the project's
 # simulator under eco-bench-sim. eco-bench-verilator, which adds the lane checks in Verilator and takes five
 # minutes to build, runs outside CI.
-TEST_TARGETS := model-test function-tile function-top function-eco bench-sim bench-verilator refusal-test \
-  eco-bench-sim eco-refusal-test grade-test function-metal metal-bench-sim metal-refusal-test metal-patch-mutants \
-  check-eco-source adder-proof survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
+# make test runs two lanes side by side, each about half of the work: the function checks of the tile and the two
+# changed tops, and the rest. The patched copies that both lanes read are made first.
+TEST_CHANGED_TARGETS := function-tile function-eco function-metal
+TEST_TARGETS := model-test function-top bench-sim bench-verilator refusal-test eco-bench-sim \
+  eco-refusal-test grade-test metal-bench-sim metal-refusal-test metal-patch-mutants check-eco-source adder-proof \
+  survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
 SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list flat-timing \
   check-slvt eco-flat-timing eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare \
@@ -816,8 +824,16 @@ SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare
   scan-shift-spare reset-x-spare check-floorplan-metal check-reservation-metal scan-shift-metal reset-x-metal \
   check-eco-source
 
-test:
-	scripts/run_checks.sh $(TEST_TARGETS)
+test: $(ECO_SOURCE)/patched $(GRADE_SOURCE)/patched $(METAL_SOURCE)/patched
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target test-changed test-rest || status=1; \
+	exit $$status
+
+test-changed:
+	@scripts/run_checks.sh $(TEST_CHANGED_TARGETS)
+
+test-rest:
+	@scripts/run_checks.sh $(TEST_TARGETS)
 
 # The aligned sum of the adder is never exactly 1, for every pair of inputs, so its normalizer never takes bit 0
 # as the leading one.

@@ -158,6 +158,35 @@ tile-spare-1 and top-spare-1 (the plan in spares-plan-1).
   spares add 0.004 mW of clock power and 0.0001 mW of leakage in each tile, 0.025 mW and 0.0004 mW in the top's
   own cells; their tied gates do not switch. Static drop is unchanged: tile 0.10%, top VDD 1.16% and VSS 0.96%.
 
+Release 1.4: the status change in metal
+---------------------------------------
+
+Release 1.4 is release 1.3's top with two status fields added in the metal and via layers alone: every cell of
+release 1.3, fillers and taps included, is where it was and as it was. The tile is release 1.3's spare tile,
+unchanged, and the 900 MHz grade stays release 1.2. ``make handoff`` puts its views in
+``build/handoff/atb_top_metal``, with the mask list (``mask_list.txt``), the scan chains and the spare map with
+the used spares marked. Figures are from run metal-eco-1.
+
+- Software. The status word gains ``beat_dropped`` (bit 6), set when a stream beat without ``te_req_first`` was
+  taken while no pass was open, so it returned dS and was not accumulated, and cleared by ``STATUS_CLEAR`` with
+  header bit 38. Bits [31:28] read 1 (``revision``); in releases 1.0 to 1.3 they read 0, so software tells the
+  two functions apart by them (interface specification, Status word). Nothing else changes at any port.
+- Masks. The GDS layers that differ from release 1.3's merged top are M1 to M5 and V1 to V4. Every base layer,
+  V5 and M6 to M9 are release 1.3's, the reserved M7 tracks included. The abstract and the pins are release 1.0's.
+- Spares used: 12 gates and 2 flops in six islands near the stream, status and fabric registers: ``stream2``
+  (a NAND2 and a NOR2), ``status2`` (both NOR2, the AOI22, an INV and a flop), ``status1`` (the OAI22 and a flop),
+  ``drain2`` (an INV), ``fabric1`` (an INV and the OAI22) and ``fabric2`` (an INV and a NAND2). The used flops keep
+  their clock leaves and chain places, so the chains are release 1.3's flop for flop, with the two flops now
+  holding ``sticky[6]`` and ``mask[6]``. Capture responses change where the new logic feeds, so test patterns are
+  generated again. The spare map marks each spare used, free or a tie.
+- Spares left within 25 um of the registers they serve: stream interface 42 gates and 8 flops, status word 39 and
+  6, fabric decoder 40 and 8, drain sequencer 43 and 8. The probability pipeline, rotation, bank adder, columns,
+  reset and every tile keep all their spares.
+- Timing, drop and power are release 1.3's: sign-off setup +12.8 ps and hold +6.8 ps at the top, flat setup +6.9
+  ps with ``te_req_ready`` as before, loop +118.6 ps, flat hold at FF +7.0 ps, the top's VDD drop 1.16%, and the
+  block 84.71 mW at TT (84.70 mW in release 1.3). The new paths have over 550 ps of setup slack and over 33 ps of
+  hold slack.
+
 Outline and pins
 ----------------
 
