@@ -638,7 +638,7 @@ $(METAL)/metal_change.png: $(METAL)/route.odb flow/metal_image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL_BUILD=$(METAL) IMAGE_LEFS="$(TOP_SPARE_MACRO_LEFS)" $(OPENROAD) -gui -no_splash \
 	  -exit flow/metal_image.tcl > $(METAL)/metal_image.log 2>&1 || { tail -5 $(METAL)/metal_image.log; exit 1; }
 
-top-metal: $(METAL)/atb_top.gds $(METAL)/atb_top.lef $(METAL)/metal_change.png
+top-metal: $(METAL)/synth.v $(METAL)/atb_top.gds $(METAL)/atb_top.lef $(METAL)/metal_change.png
 
 # The masks: each GDS layer of the merged top, against release 1.3's
 $(METAL)/mask_list.txt: $(METAL)/atb_top.gds $(TOP_SPARE)/atb_top.gds scripts/mask_list.py
@@ -904,11 +904,11 @@ SIGNOFF_LANES := signoff-lane-released signoff-lane-grade-spare
 signoff-runs:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(SIGNOFF_LANES) || status=1; \
-	MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-top-metal || status=1; \
+	$(MAKE) --no-print-directory -j1 THREADS=7 signoff-top-metal || status=1; \
 	exit $$status
 
 signoff-lane-released:
-	@MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-tile signoff-top signoff-eco
+	$(MAKE) --no-print-directory -k -j1 THREADS=7 signoff-tile signoff-top signoff-eco
 
 signoff-lane-grade-spare:
-	@MAKEFLAGS=THREADS=7 scripts/run_checks.sh signoff-tile-900 signoff-tile-spare signoff-top-900 signoff-top-spare
+	$(MAKE) --no-print-directory -k -j1 THREADS=7 signoff-tile-900 signoff-tile-spare signoff-top-900 signoff-top-spare

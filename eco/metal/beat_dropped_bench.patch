@@ -53,10 +53,27 @@
            if (req_mask[slot][field]) begin
              id = history.change(field, 2'd0, cycle, FOREVER, 2 * seq + 2);
              request_event(seq, id);
-@@ -737,19 +751,35 @@ module atb_tb;
+@@ -737,19 +751,52 @@ module atb_tb;
      end
    endfunction
  
++  // The bench places a cut once it knows that the cut has happened, but a first beat that waits to cut the open
++  // pass may cut it at any edge from cut_from on. A read in that span may show the cut, and DRAIN_START edges
++  // later the end of its drain.
++  function automatic logic [3:0] unplaced_cut_values(input int field, input int high);
++    logic [3:0] values;
++    bit drained;
++
++    values = '0;
++    if (cut_from < 0 || cut_from > high) return values;
++    drained = high >= cut_from + DRAIN_START;
++    if (field inside {F_PASS_UNCLOSED, F_DRAIN_SPECIAL, F_POST_SPECIAL, F_DRAIN_BUSY}) values[1] = 1'b1;
++    if (field == F_STREAM_DISCARD && high > cut_from) values[1] = 1'b1;
++    if ((field == F_DRAIN_BUSY || field == F_LOADED0 + pass_pair) && drained) values[0] = 1'b1;
++    if (field == F_BANK0 + pass_bank && pass_block_last && drained) values[BANK_HELD] = 1'b1;
++    return values;
++  endfunction
++
 +  // The word stands for the edge that took the response header. beat_dropped, whose set edge is exact, is checked
 +  // at that edge, and the other fields anywhere in the span of the read.
    function automatic void check_status_word(input int seq, input logic [31:0] word);
@@ -85,13 +102,13 @@
 +        low = req_response_time[slot];
 +        high = low;
 +      end
-+      possible = history.possible(field, low, high, seq);
++      possible = history.possible(field, low, high, seq) | unplaced_cut_values(field, high);
        shown = field_of(word, field);
 +      if (field == F_BEAT_DROPPED) dropped_open = $countones(possible) != 1;
        if ($countones(possible) == 1) begin
          status_fields_checked++;
          if (!possible[shown]) begin
-@@ -792,6 +822,11 @@ module atb_tb;
+@@ -792,6 +839,11 @@ module atb_tb;
      end
      outgoing = req_malformed[slot] ? 0 : beats_out(req_opcode[slot]);
      if (resp_beat == 0) begin
@@ -103,7 +120,7 @@
        if (fab_out_data[3:0] !== req_opcode[slot] || fab_out_data[15:8] !== req_tag[slot] ||
            fab_out_data[16] !== req_malformed[slot]) begin
          fail($sformatf("response header %05h, expected opcode %0h tag %02h malformed %0d", fab_out_data[16:0],
-@@ -913,7 +948,9 @@ module atb_tb;
+@@ -913,7 +965,9 @@ module atb_tb;
          end
        end else if (fab_out_valid === 1'b1) begin
          out_presented = cycle;
@@ -113,7 +130,7 @@
        out_waiting = fab_out_valid === 1'b1 && fab_out_ready !== 1'b1;
        out_data_held = fab_out_data;
        out_last_held = fab_out_last;
-@@ -964,7 +1001,10 @@ module atb_tb;
+@@ -964,7 +1018,10 @@ module atb_tb;
      end
  
      if (reset_edge) begin
@@ -125,7 +142,7 @@
        model_reset();
        te_offered_since = -1;
        te_beat_offered = -1;
-@@ -1284,6 +1324,7 @@ module atb_tb;
+@@ -1284,6 +1341,7 @@ module atb_tb;
      last_progress = 0;
      reset_previous = 1'b0;
      reset_release = -100;
@@ -133,7 +150,7 @@
      resets = 0;
      power_on_edges = 0;
      te_taken = 1'b0;
-@@ -1296,6 +1337,7 @@ module atb_tb;
+@@ -1296,6 +1354,7 @@ module atb_tb;
      fab_out_ready_percent = 100;
      garbage = 1'b1;
      te_accepted = 0;
@@ -141,7 +158,7 @@
      te_offered_since = -1;
      te_beat_offered = -1;
      te_beat_refusals = 0;
-@@ -1320,6 +1362,13 @@ module atb_tb;
+@@ -1320,6 +1379,13 @@ module atb_tb;
      entries_unknown = 0;
      status_fields_checked = 0;
      status_fields_open = 0;
