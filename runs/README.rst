@@ -397,6 +397,24 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run (incremental)
      - 0, SRAMs as black boxes
      - 34,625 cells; 34 top and 5 tile islands; VDD 1.16%, VSS 0.96%
+   * - metal-patch-1
+     - top, release 1.4
+     - synthesis of the patched RTL, its cones mapped onto spares
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 17,769 cells synthesized, 3,085 registers; 12 spare gates and 2 spare flops
+   * - metal-eco-1
+     - top, release 1.4
+     - rewiring of release 1.3's routed top, the changed nets routed alone, project checks, sign-off
+     - sign-off +12.8 (flat +6.9; ``te_req_ready`` +8.8)
+     - 0
+     - sign-off +6.8 (flat +7.0)
+     - not run (35 nets)
+     - 0, SRAMs as black boxes
+     - 34,625 cells, none changed; 35 nets rerouted; VDD 1.16%, VSS 0.96%
 
 Records of the runs that decided something:
 
@@ -434,3 +452,5 @@ Records of the runs that decided something:
 - `tile-spare-1 <tile-spare-1.rst>`_
 - `top-spare-1 <top-spare-1.rst>`_
 - `release-6 <release-6.rst>`_
+- `metal-patch-1 <metal-patch-1.rst>`_
+- `metal-eco-1 <metal-eco-1.rst>`_
