@@ -566,7 +566,7 @@ $(METAL_SOURCE)/patched: $(METAL_SOURCE)/source.stamp
 # Release 1.1's patched copy, from which releases 1.1 to 1.3 and the grade are built, must stay as it was released:
 # its files' digests are listed in eco/cut_pass.sha256.
 check-eco-source: $(ECO_SOURCE)/patched
-	cd $(ECO_SOURCE) && sha256sum --quiet -c $(CURDIR)/eco/cut_pass.sha256 && \
+	@cd $(ECO_SOURCE) && sha256sum --quiet -c $(CURDIR)/eco/cut_pass.sha256 && \
 	  test "$$(find rtl tb -type f | sort)" = "$$(awk '{print $$2}' $(CURDIR)/eco/cut_pass.sha256 | sort)" || \
 	  { echo "ECO SOURCE FAIL: release 1.1's patched copy differs from its release"; exit 1; }
 	@echo "ECO SOURCE PASS: release 1.1's patched copy is the released one"

@@ -64,7 +64,8 @@ def main():
     start_cells = components(start)
     edited_cells = components(edited)
     if start_cells != edited_cells:
-        changed = [line for line in edited_cells if line not in set(start_cells)][:5]
+        released = set(start_cells)
+        changed = [line.strip() for line in edited_cells if line not in released][:5]
         sys.exit(f"splice_def: the cells differ from the start's ({len(start_cells)} and {len(edited_cells)} lines; "
                  f"first changed: {changed})")
 

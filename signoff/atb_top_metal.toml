@@ -89,6 +89,20 @@ command = "make check-reservation-metal"
 says = "M7 shapes in the DEF come within spacing of a reserved track"
 needs = ["build/atb_top_metal/route.def", "build/atb_top_metal/atb_top.gds", "build/atb_top_metal/atb_top.lef"]
 
+[[fault]]
+name = "mask_base_layer_changed"
+build = "/opt/eda/bin/python3 signoff/faults/mask_base_layer.py build/atb_top_metal/atb_top.gds"
+command = "make mask-list"
+says = "MASK LIST FAIL"
+needs = ["build/atb_top_metal/atb_top.gds", "build/atb_top_spare/atb_top.gds", "build/atb_top_metal/mask_list.txt"]
+
+[[fault]]
+name = "eco_source_changed"
+build = "python3 signoff/faults/eco_source_changed.py rtl/atb_status.sv"
+command = "make check-eco-source"
+says = "ECO SOURCE FAIL"
+needs = []
+
 # Feed points of the IR analysis: the core's bumps, one 16 um pad every 50 um for each rail on the M9 straps,
 # written by scripts/bump_sources.py from the routed top's DEF.
 [power]
