@@ -453,4 +453,5 @@ Records of the runs that decided something:
 - `top-spare-1 <top-spare-1.rst>`_
 - `release-6 <release-6.rst>`_
 - `metal-patch-1 <metal-patch-1.rst>`_
+- `metal-bench-1 <metal-bench-1.rst>`_
 - `metal-eco-1 <metal-eco-1.rst>`_
