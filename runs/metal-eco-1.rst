@@ -38,6 +38,13 @@ Sign-off's frozen check
          layer/V5, M6, V6, M7, V7, M8, V8, M9, V9: 0 changes
    figures: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 35
 
+The whole run of ``signoff run signoff/atb_top_metal.toml`` on this build passed 31 checks (antenna N/A: the kit
+has none) in 34 minutes, at most 9.4 GB in one process. Two failed: ``gatesim``, on one random run whose cause
+was in the bench (run metal-bench-1; it passed 24 of 24 after the bench's fix), and ``record``, since
+``runs/signoff.csv`` had no row for the new configuration yet. ``drc`` found 0 violations, ``lvs`` passed 7 of
+7, ``equiv`` proved the layout equal to the resynthesized patched RTL, and ``rtl`` passed with 222 of 12,350
+compare points on random cycles (the rotation's products, as in release 1.3).
+
 Before and after
 ----------------
 
@@ -63,6 +70,12 @@ Before and after
    * - wire, sign-off
      - 428,898 um
      - 429,055 um (+157 um)
+   * - power, workload at TT, sign-off
+     - 84.705 mW
+     - 84.706 mW (clock 1.694 mW and leakage 1.115 mW in both)
+   * - static drop, sign-off
+     - VDD 1.16%, VSS 0.96%
+     - VDD 1.16%, VSS 0.96%
    * - port budgets' reference from the mean at SS, TT, FF
      - -3.43, -2.80, -2.51 ps
      - -3.44, -2.80, -2.51 ps
