@@ -102,3 +102,14 @@ Spares
 ``fabric1`` one INV and the OAI22, ``fabric2`` one INV and one NAND2. Left within reach: stream interface 42
 gates and 8 flops, status word 39 and 6, fabric decoder 40 and 8, drain sequencer 43 and 8; the other units
 keep all theirs.
+
+Checks seen failing
+-------------------
+
+Sign-off's faults check planted each fault of ``signoff/atb_top_metal.toml`` in a copy and saw its check fail
+(3 of 3): an Active rectangle in the metal top's GDS made ``make mask-list`` fail, the revision set in release
+1.1's source made ``make check-eco-source`` fail, and an M7 wire near a reserved track failed the reservation
+check. ``flow/splice_def.py`` stopped on an edited DEF with one spare moved by one site. The spare check failed
+on a used-spare list with ``spare_fabric2_nand20`` left out and an unused XOR2 put in. The edit stage's own stop
+on a changed cell and the finish's comparison of the two DEFs were not seen failing; sign-off's ``[frozen]``
+check and the splice judge the same things.
