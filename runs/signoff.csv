@@ -95,6 +95,22 @@ atb_top_eco,setup_slack_ns,0.016814
 atb_top_eco,synth_cells,17788
 atb_top_eco,timed_endpoints,21660
 atb_top_eco,wire_length_um,427883
+atb_top_metal,bench_drain_cycles,154
+atb_top_metal,bench_ds_latency_cycles,11
+atb_top_metal,bench_late_drain_cycles,150
+atb_top_metal,bench_pass_cycles,256
+atb_top_metal,cell_area_um2,4224.38
+atb_top_metal,core_area_um2,36394.1
+atb_top_metal,die_area_um2,76363
+atb_top_metal,excepted_endpoints,0
+atb_top_metal,exceptions,1
+atb_top_metal,hold_slack_ns,0.00678
+atb_top_metal,period_ns,1.25
+atb_top_metal,power_mw,84.7056
+atb_top_metal,setup_slack_ns,0.012825
+atb_top_metal,synth_cells,17753
+atb_top_metal,timed_endpoints,21868
+atb_top_metal,wire_length_um,429055
 atb_top_spare,bench_drain_cycles,154
 atb_top_spare,bench_ds_latency_cycles,11
 atb_top_spare,bench_late_drain_cycles,150
