@@ -399,7 +399,8 @@ and found buildable from stage registers beside the stream islands, with about 1
        that list, and applied after release 1.1's pair to a copy of its own (``build/metal_source``), from which
        the metal top's design file, synthesis and checks read.
      - ``make check-eco-source``: release 1.1's patched copy against its released digests
-       (``eco/cut_pass.sha256``); run metal-eco-1 rebuilt nothing of releases 1.0 to 1.3
+       (``eco/cut_pass.sha256``), seen failing on the revision set in that source; run release-7 built all eight
+       configurations from a clean checkout with the earlier rows of ``runs/signoff.csv`` unchanged
    * - Holding wires (noted)
      - Release 1.3's incremental route rerouted 317 nets for 225 touched ones; the router moves any wire in its
        way, so M6 to M9 could change and released nets could detour.

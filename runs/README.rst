@@ -455,3 +455,4 @@ Records of the runs that decided something:
 - `metal-patch-1 <metal-patch-1.rst>`_
 - `metal-bench-1 <metal-bench-1.rst>`_
 - `metal-eco-1 <metal-eco-1.rst>`_
+- `release-7 <release-7.rst>`_
