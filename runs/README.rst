@@ -415,6 +415,15 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run (35 nets)
      - 0, SRAMs as black boxes
      - 34,625 cells, none changed; 35 nets rerouted; VDD 1.16%, VSS 0.96%
+   * - release-7
+     - tile and top, release 1.4
+     - release 1.4 from a clean checkout with releases 1.0 to 1.3, sign-off of eight configurations
+     - sign-off top +12.8 (flat +6.9)
+     - 0
+     - sign-off top +6.8 (flat +7.0)
+     - not run (35 nets)
+     - 0, SRAMs as black boxes
+     - 34,625 cells; the DEF of metal-eco-1 byte for byte
 
 Records of the runs that decided something:
 
