@@ -400,7 +400,8 @@ and found buildable from stage registers beside the stream islands, with about 1
        the metal top's design file, synthesis and checks read.
      - ``make check-eco-source``: release 1.1's patched copy against its released digests
        (``eco/cut_pass.sha256``), seen failing on the revision set in that source; run release-7 built all eight
-       configurations from a clean checkout with the earlier rows of ``runs/signoff.csv`` unchanged
+       configurations from a clean checkout with the earlier rows of ``runs/signoff.csv`` unchanged, and run
+       release-8 again on a new machine, every row unchanged
    * - Holding wires (noted)
      - Release 1.3's incremental route rerouted 317 nets for 225 touched ones; the router moves any wire in its
        way, so M6 to M9 could change and released nets could detour.

@@ -424,6 +424,16 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run (35 nets)
      - 0, SRAMs as black boxes
      - 34,625 cells; the DEF of metal-eco-1 byte for byte
+   * - release-8
+     - tile and top, release 1.4
+     - releases 1.0 to 1.4 from a clean checkout on a new machine, sign-off of eight configurations, and the
+       release run of ``atb_top_metal``
+     - sign-off top +12.8 (flat +6.9)
+     - 0
+     - sign-off top +6.8 (flat +7.0)
+     - not run (35 nets)
+     - 0, SRAMs as black boxes
+     - 34,625 cells; every row of ``signoff.csv`` unchanged
 
 Records of the runs that decided something:
 
@@ -465,3 +475,4 @@ Records of the runs that decided something:
 - `metal-bench-1 <metal-bench-1.rst>`_
 - `metal-eco-1 <metal-eco-1.rst>`_
 - `release-7 <release-7.rst>`_
+- `release-8 <release-8.rst>`_
