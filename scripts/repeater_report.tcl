@@ -1,6 +1,7 @@
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "grt"}]
-set database build/atb_top/$stage.odb
-set report_file build/atb_top/${stage}_repeaters.rpt
+# DATABASE names another top's saved stage; the report is written beside it.
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/atb_top/$stage.odb"}]
+set report_file [file rootname $database]_repeaters.rpt
 if {![file exists $database]} {
   error "$database is missing"
 }
@@ -89,6 +90,8 @@ proc origin_of {inst} {
     {^hold} {return hold}
     {^(load_slew|max_length|wire)\d} {return design}
     {^(input|output)\d} {return ports}
+    {^spare_} {return spare}
+    {^eco_} {return eco}
     {^_\d+_$|\.} {return synthesis}
   }
   error "repeater of unknown origin: $name"
@@ -257,6 +260,7 @@ proc cause_of {span fanout} {
 
 # TREES
 set trees {}
+set repeater_rows {}
 set cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE"} {
@@ -299,6 +303,7 @@ foreach net [$block getNets] {
     lassign [location $repeater] x y
     set region [region_of $x $y]
     lappend trees [list $group $origin $region $cause $bus $span $fanout]
+    lappend repeater_rows [join [list [$repeater getName] $group $origin $region $bus] \t]
   }
   lappend tree_list [list $bus [llength $::tree_repeaters] $span $fanout]
 }
@@ -365,7 +370,7 @@ proc median {values} {
 
 set repeaters [llength $trees]
 set groups [ranked $trees 0]
-set origins {rebuffer design timing hold ports clock synthesis}
+set origins {rebuffer design timing hold ports clock spare eco synthesis}
 set classes {"west end" strips "spine 0-1" centre "spine 2-3" "east end" "tile rows"}
 set causes {distance "distance and fan-out" fan-out "short and narrow"}
 set synthesized [llength [lsearch -all -index 1 $trees synthesis]]
@@ -443,3 +448,9 @@ set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts "REPEATERS $repeaters of $cells cells, report in $report_file"
+
+# Each repeater with its group, origin, region and driving bus, for joining with other reports by instance
+set channel [open [file rootname $database]_repeaters.tsv w]
+puts $channel [join {instance group origin region driver} \t]
+puts $channel [join $repeater_rows \n]
+close $channel
