@@ -22,7 +22,10 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	check-eco-source top-metal mask-list flat-timing-metal check-slvt-metal scan-shift-metal reset-x-metal \
 	check-floorplan-metal check-reservation-metal check-spares-metal signoff-top-metal function-metal \
 	metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants signoff-runs signoff-lane-released \
-	signoff-lane-grade-spare test-changed test-rest adder-proof
+	signoff-lane-grade-spare test-changed test-rest adder-proof \
+	lp-synth lp-place lp-cts lp-grt lp-route lp-repeaters released-inputs-list released-layouts-list check-released-inputs \
+	check-released-layouts check-lp-reference top-lp flat-timing-lp check-slvt-lp scan-shift-lp reset-x-lp \
+	check-floorplan-lp check-reservation-lp check-spares-lp signoff-top-lp function-lp lp-test
 
 all: tile top
 
@@ -347,6 +350,7 @@ GRADE_SETTINGS := period=$(GRADE_PERIOD_PS)
 GRADE_PRE_TREE := constraints/atb_top_pre_tree.sdc
 
 $(TILE_900)/pin_order.txt: $(TILE)/pin_order.txt
+	mkdir -p $(@D)
 	cp $< $@
 
 $(TOP_900)/synth.stamp: $(GRADE_SOURCE)/patched
@@ -443,6 +447,7 @@ $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS) &: $(TILE_SPARE)/views.stamp $(TIL
 	cmp $(TILE_SPARE)/atb_tile.lef $(TILE)/atb_tile.lef || { echo "the abstract of the spare tile differs from the released one"; exit 1; }
 
 $(TILE_SPARE)/pin_order.txt: $(TILE)/pin_order.txt
+	mkdir -p $(@D)
 	cp $< $@
 
 $(TILE_SPARE)/spares.odb $(TILE_SPARE)/route.odb $(TILE_SPARE)/atb_tile.lef $(TILE_SPARE_LIBS): \
@@ -673,6 +678,240 @@ check-spares-metal:
 signoff-top-metal: top-metal
 	$(SIGNOFF) run signoff/atb_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# RELEASE 1.5: POWER AND AREA RECOVERY OF THE TOP
+# Release 1.4's function in a new layout of the top, over release 1.3's spare tile. Its RTL and testbench are
+# release 1.4's patched copy, with release 1.5's own patches (eco/lp/, none so far) on a copy of their own. Its
+# stages run from an overlay of the repository (LP_ROOT) in which flow/atb_top is release 1.5's own folder
+# (LP_FLOW) and each stage script of LP_FLOW/stages stands in the place of the flow's, so that the files that
+# releases 1.0 to 1.4 and the grade read stay as released (check-released-inputs).
+LP_FLOW := flow/atb_top_lp
+LP_ROOT := build/lp_root
+# LP_TRY=flow/atb_top_lp/tries/NAME.tcl builds a trial of other settings in folders of their own.
+LP_TRY ?=
+LP_SUFFIX := $(if $(LP_TRY),_$(basename $(notdir $(LP_TRY))))
+LP_BASE := build/atb_top_lp_base$(LP_SUFFIX)
+LP := build/atb_top_lp$(LP_SUFFIX)
+LP_SOURCE := build/lp_source
+LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/lp/*.patch))
+LP_TOP_RTL := $(addprefix $(LP_SOURCE)/,$(TOP_RTL))
+LP_HOOKS := tools/lp_hooks.tcl
+LP_STAGE_SCRIPTS := $(sort $(wildcard $(LP_FLOW)/stages/*.tcl))
+# The inputs of every stage of release 1.5: the flow's library and hooks, its own settings and stage scripts
+LP_INPUTS := tools/tools.mk flow/lib.tcl tools/pnr_hooks.tcl $(LP_HOOKS) $(LP_FLOW)/setup.tcl $(LP_STAGE_SCRIPTS) \
+  constraints/atb_top.sdc $(TILE_SPARE_VIEWS) $(LP_TRY)
+
+$(LP_SOURCE)/source.stamp: always
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(LP_PATCHES)
+
+$(LP_SOURCE)/patched: $(LP_SOURCE)/source.stamp
+	rm -rf $(LP_SOURCE)/rtl $(LP_SOURCE)/tb
+	cp -r rtl tb $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# The overlay holds links only, and is made anew when the flow's or release 1.5's scripts come or go.
+$(LP_ROOT)/links.stamp: always
+	@scripts/stamp.sh $@ $(foreach file,$(wildcard flow/*.tcl flow/*.py) $(LP_STAGE_SCRIPTS),link=$(file))
+
+$(LP_ROOT)/made: $(LP_ROOT)/links.stamp
+	find $(LP_ROOT) -mindepth 1 -maxdepth 2 -type l -delete
+	rm -rf $(LP_ROOT)/flow
+	mkdir -p $(LP_ROOT)/flow
+	for entry in build constraints designs eco models rtl scripts signoff tb tools; do \
+	  ln -s $(CURDIR)/$$entry $(LP_ROOT)/$$entry; done
+	for file in $(wildcard flow/*.tcl flow/*.py); do ln -s $(CURDIR)/$$file $(LP_ROOT)/$$file; done
+	for file in $(LP_STAGE_SCRIPTS); do ln -sfn $(CURDIR)/$$file $(LP_ROOT)/flow/$$(basename $$file); done
+	ln -s $(CURDIR)/flow/atb_tile $(LP_ROOT)/flow/atb_tile
+	ln -s $(CURDIR)/$(LP_FLOW) $(LP_ROOT)/flow/atb_top
+	touch $@
+
+# lp_stage STAGE, BUILD FOLDER; lp_report STAGE, BUILD FOLDER; lp_draw STAGE, BUILD FOLDER: a stage of release 1.5
+# in the overlay
+lp_stage = cd $(LP_ROOT) && $(call place_and_route,atb_top,$(1),$(2))
+lp_report = cd $(LP_ROOT) && $(call report,atb_top,$(1),$(2))
+lp_draw = cd $(LP_ROOT) && $(call draw,atb_top,$(1),$(TOP_SPARE_MACRO_LEFS),$(2))
+# lp_views BUILD FOLDER: the timing views, one session for each corner
+define lp_views
+	$(foreach corner,SS TT FF,cd $(LP_ROOT) && CORNER=$(corner) $(call place_and_route,atb_top,views,$(1))
+	)
+endef
+
+$(LP_BASE)/synth.stamp: $(LP_SOURCE)/patched $(TILE_SPARE_VIEWS) always
+	@scripts/stamp.sh $@ $(LP_TOP_RTL) constraints/atb_top.sdc $(SYNTH_INPUTS) $(TILE_SPARE)/atb_tile_ss.lib \
+	  $(TILE_SPARE)/atb_tile.lef margin=0
+
+$(LP_BASE)/synth.v: $(LP_BASE)/synth.stamp
+	$(call synthesize,atb_top,$(LP_TOP_RTL),$(TILE_SPARE)/atb_tile_ss.lib $(SRAM_LIBS),$(TOP_SPARE_MACRO_LEFS),0,$(LP_BASE))
+
+$(LP_BASE)/floorplan.stamp: $(LP_BASE)/synth.v $(LP_ROOT)/made always
+	@scripts/stamp.sh $@ $(LP_BASE)/synth.v $(LP_INPUTS) flow/floorplan.tcl $(LP_FLOW)/floorplan.tcl
+
+$(LP_BASE)/floorplan.odb: $(LP_BASE)/floorplan.stamp
+	$(call lp_stage,floorplan,$(LP_BASE))
+
+$(LP_BASE)/place.stamp: $(LP_BASE)/floorplan.odb always
+	@scripts/stamp.sh $@ $(LP_BASE)/floorplan.odb $(LP_INPUTS) flow/image.tcl
+
+$(LP_BASE)/place.odb: $(LP_BASE)/place.stamp
+	$(call lp_stage,place,$(LP_BASE))
+	$(call lp_report,place,$(LP_BASE))
+	$(call lp_draw,place,$(LP_BASE))
+
+$(LP_BASE)/cts.stamp: $(LP_BASE)/place.odb always
+	@scripts/stamp.sh $@ $(LP_BASE)/place.odb $(LP_INPUTS) $(LP_FLOW)/clock.tcl
+
+$(LP_BASE)/cts.odb: $(LP_BASE)/cts.stamp
+	$(call lp_stage,cts,$(LP_BASE))
+	$(call lp_report,cts,$(LP_BASE))
+
+$(LP_BASE)/grt.stamp: $(LP_BASE)/cts.odb always
+	@scripts/stamp.sh $@ $(LP_BASE)/cts.odb $(LP_INPUTS)
+
+$(LP_BASE)/grt.odb: $(LP_BASE)/grt.stamp
+	$(call lp_stage,grt,$(LP_BASE))
+	$(call lp_report,grt,$(LP_BASE))
+
+$(LP_BASE)/route.stamp: $(LP_BASE)/grt.odb always
+	@scripts/stamp.sh $@ $(LP_BASE)/grt.odb $(LP_INPUTS) flow/route.tcl flow/image.tcl
+
+$(LP_BASE)/route.odb: $(LP_BASE)/route.stamp
+	$(call lp_stage,route,$(LP_BASE))
+	$(call lp_report,route,$(LP_BASE))
+	$(call lp_draw,route,$(LP_BASE))
+
+LP_BASE_STAGES := $(addprefix $(LP_BASE)/,floorplan.odb place.odb cts.odb grt.odb route.odb)
+$(LP_BASE_STAGES): private PNR_HOOKS := $(LP_HOOKS)
+$(LP_BASE_STAGES): private export TILE_BUILD := $(CURDIR)/$(TILE_SPARE)
+$(LP_BASE_STAGES): private export LP_TRY_FILE := $(if $(LP_TRY),$(CURDIR)/$(LP_TRY))
+
+lp-synth: $(LP_BASE)/synth.v
+lp-place: $(LP_BASE)/place.odb
+lp-cts: $(LP_BASE)/cts.odb
+lp-grt: $(LP_BASE)/grt.odb
+lp-route: $(LP_BASE)/route.odb
+
+# The port budgets' reference on the layout before the spares, which every later stage and the sign-off name
+$(LP_BASE)/port_reference_register.txt: $(LP_BASE)/route.odb $(LP_FLOW)/stages/reference.tcl
+	$(call lp_stage,reference,$(LP_BASE))
+
+# The spares of release 1.3's plan, placed by the spare stage on the routed layout, their chain links repaired
+$(LP)/spares.stamp: $(LP_BASE)/route.odb $(LP_BASE)/port_reference_register.txt always
+	@scripts/stamp.sh $@ $(LP_BASE)/route.odb $(LP_BASE)/route.spef $(LP_BASE)/port_reference_register.txt $(LP_INPUTS) \
+	  flow/spares.tcl $(LP_FLOW)/spares.tcl
+
+$(LP)/spares.odb: $(LP)/spares.stamp
+	$(call lp_stage,spares,$(LP))
+
+$(LP)/route.stamp: $(LP)/spares.odb always
+	@scripts/stamp.sh $@ $(LP)/spares.odb $(LP)/spares.spef $(LP_INPUTS) flow/spare_repair.tcl flow/image.tcl
+
+$(LP)/route.odb: $(LP)/route.stamp
+	$(call lp_stage,spare_repair,$(LP))
+	$(call lp_report,route,$(LP))
+	$(call lp_draw,route,$(LP))
+
+$(LP)/gds.stamp: $(LP)/route.odb $(TILE_SPARE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(LP)/route.def $(TILE_SPARE)/atb_tile.gds $(TOP_SPARE_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(LP)/atb_top.gds: $(LP)/gds.stamp
+	$(call stream,atb_top,$(TOP_SPARE_MACRO_LEFS),$(TILE_SPARE)/atb_tile.gds,$(SRAM_LEFS),$(LP))
+
+$(LP)/views.stamp: $(LP)/route.odb always
+	@scripts/stamp.sh $@ $(LP)/route.odb $(LP)/route.spef $(LP_INPUTS) flow/views.tcl
+
+$(LP)/atb_top_full.lef $(LP)/atb_top_ss.lib $(LP)/atb_top_tt.lib $(LP)/atb_top_ff.lib &: $(LP)/views.stamp
+	$(call lp_views,$(LP))
+	mv $(LP)/atb_top.lef $(LP)/atb_top_full.lef
+
+# The abstract of release 1.5 must be release 1.0's: its pins are compared in any order, and the released file is
+# kept.
+$(LP)/atb_top.lef: $(LP)/atb_top_full.lef $(LP)/route.odb $(TOP)/atb_top.lef flow/abstract.py scripts/same_abstract.py
+	$(PYTHON) flow/abstract.py $(LP)/atb_top_full.lef $(LP)/route.def $(TECH_LEF) $(LP)/atb_top_abstract.lef
+	$(PYTHON) scripts/same_abstract.py $(LP)/atb_top_abstract.lef $(TOP)/atb_top.lef
+	cp $(TOP)/atb_top.lef $@
+
+LP_STAGES := $(addprefix $(LP)/,spares.odb route.odb atb_top_full.lef atb_top_ss.lib atb_top_tt.lib atb_top_ff.lib) \
+  $(LP_BASE)/port_reference_register.txt
+$(LP_STAGES): private PNR_HOOKS := $(LP_HOOKS)
+$(LP_STAGES): private export TILE_BUILD := $(CURDIR)/$(TILE_SPARE)
+$(LP_STAGES): private export LP_BASE_DIR := $(LP_BASE)
+$(LP_STAGES): private export LP_TRY_FILE := $(if $(LP_TRY),$(CURDIR)/$(LP_TRY))
+$(filter-out $(LP_BASE)/%,$(LP_STAGES)): private export PORT_REFERENCE = $(shell cat $(LP_BASE)/port_reference_register.txt)
+
+# The sign-off configuration names the same reference register.
+check-lp-reference: $(LP_BASE)/port_reference_register.txt
+	@grep -qF 'PORT_REFERENCE = "$(shell cat $(LP_BASE)/port_reference_register.txt)"' signoff/atb_top_lp.toml \
+	  || { echo "LP REFERENCE FAIL: signoff/atb_top_lp.toml does not name $$(cat $<)"; exit 1; }
+	@echo "LP REFERENCE PASS: $$(cat $<)"
+
+top-lp: $(LP)/atb_top.gds $(LP)/atb_top.lef
+
+# The project's checks on release 1.5's whole block, as for release 1.4, with release 1.5's source
+LP_CHECKS := build/checks_lp
+LP_CHECK_FLAGS := CHECKS=$(LP_CHECKS) TOP_BUILD=$(LP) TILE_BUILD=$(TILE_SPARE) CHECK_SOURCE=$(LP_SOURCE)
+
+flat-timing-lp check-slvt-lp scan-shift-lp reset-x-lp: %-lp: $(LP_SOURCE)/patched
+	PORT_REFERENCE='$(shell cat $(LP_BASE)/port_reference_register.txt)' $(MAKE) --no-print-directory $* $(LP_CHECK_FLAGS)
+
+check-floorplan-lp:
+	$(call check_floorplan,atb_top,$(LP)/route.def,$(TOP_SPARE_MACRO_LEFS))
+
+check-reservation-lp:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(LP)/route.def \
+	  RESERVATION_GDS=$(LP)/atb_top.gds RESERVATION_LEF=$(LP)/atb_top.lef
+
+check-spares-lp:
+	$(call spare_check,atb_top,$(LP),$(shell cat $(LP_BASE)/port_reference_register.txt),$(LP_CHECKS))
+
+signoff-top-lp: top-lp check-lp-reference
+	$(SIGNOFF) run signoff/atb_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+function-lp: $(LP_SOURCE)/patched
+	$(SIGNOFF) run signoff/atb_top_lp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_lp
+
+# The top's repeaters by net group and origin, and its power by instance group, at a saved stage of a layout
+# (reports, not checks): make lp-repeaters LP_STAGE=grt
+LP_STAGE ?= grt
+lp-repeaters:
+	@DATABASE=$(LP_BASE)/$(LP_STAGE).odb $(PNR) -threads $(THREADS) -no_splash -exit scripts/repeater_report.tcl \
+	  > $(LP_BASE)/$(LP_STAGE)_repeaters.log 2>&1 || { tail -5 $(LP_BASE)/$(LP_STAGE)_repeaters.log; exit 1; }
+	@grep '^REPEATERS' $(LP_BASE)/$(LP_STAGE)_repeaters.log
+
+# THE RELEASED FILES
+# Releases 1.0 to 1.4 and the grade must build from exactly the files they were released from, and rebuild the
+# same routed DEF and merged GDS. released/inputs.sha256 lists the repository's files that their stages read
+# (their stamps' inputs, with the scripts that make runs beside them and their sign-off configurations), and
+# released/layouts.sha256 the layouts of their release run. Both lists are generated (the -list targets), once
+# for a release, and checked by make signoff.
+RELEASED_BUILDS := $(TILE) $(TOP) $(ECO) $(TILE_900) $(TOP_900) $(TILE_SPARE) $(TOP_SPARE) $(METAL)
+RELEASED_SOURCES := $(ECO_SOURCE) $(GRADE_SOURCE) $(METAL_SOURCE)
+RELEASED_ALSO := flow/abstract.py flow/metal_route.tcl scripts/same_abstract.py scripts/stamp.sh scripts/mode_sdc.py \
+  scripts/scan_chains.tcl scripts/spare_gds.py scripts/gds_contents.py \
+  scripts/mask_list.py eco/cut_pass.sha256 signoff/atb_tile.toml signoff/atb_top.toml signoff/atb_top_eco.toml \
+  signoff/atb_tile_900.toml signoff/atb_top_900.toml signoff/atb_tile_spare.toml signoff/atb_top_spare.toml \
+  signoff/atb_top_metal.toml signoff/atb_tile.limits.toml signoff/atb_top.limits.toml signoff/atb_tile_900.limits.toml \
+  signoff/atb_top_900.limits.toml $(wildcard models/*.sv) designs/atb_tile.json designs/atb_top.json \
+  designs/atb_top_eco.json designs/atb_tile_900.json designs/atb_top_900.json designs/atb_tile_spare.json \
+  designs/atb_top_spare.json designs/atb_top_metal.json $(addprefix signoff/faults/,bank_refused_late.patch \
+  drain_one_beat_early.patch eco_source_changed.py lane_wrong_operand.patch mask_base_layer.py reserved_track.py \
+  spare_gated_clock.py spare_untied.py)
+RELEASED_LAYOUTS := $(foreach build,$(TILE) $(TILE_900) $(TILE_SPARE),$(build)/route.def $(build)/atb_tile.gds) \
+  $(foreach build,$(TOP) $(ECO) $(TOP_900) $(TOP_SPARE) $(METAL),$(build)/route.def $(build)/atb_top.gds)
+
+released-inputs-list:
+	$(PYTHON) scripts/released_digests.py inputs released/inputs.sha256 \
+	  $(wildcard $(addsuffix /*.stamp,$(RELEASED_BUILDS) $(RELEASED_SOURCES))) --also $(RELEASED_ALSO)
+
+released-layouts-list:
+	$(PYTHON) scripts/released_digests.py layouts released/layouts.sha256 $(RELEASED_LAYOUTS)
+
+check-released-inputs:
+	@$(PYTHON) scripts/released_digests.py check released/inputs.sha256
+
+# It reads the layouts as they stand and builds nothing.
+check-released-layouts:
+	@$(PYTHON) scripts/released_digests.py check released/layouts.sha256
+
 # HAND-OFF
 HANDOFF := build/handoff
 
@@ -696,7 +935,7 @@ endef
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
 handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900 tile-spare top-spare \
-  check-slvt-spare top-metal check-slvt-metal mask-list
+  check-slvt-spare top-metal check-slvt-metal mask-list top-lp check-slvt-lp
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
 	done
@@ -719,6 +958,12 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	    || { echo "the metal top's loop report is older than $$layout: make flat-timing-metal"; exit 1; }; \
 	  [ $(METAL_CHECKS)/spare_map_atb_top.txt -nt $$layout ] \
 	    || { echo "the metal top's spare map is older than $$layout: make check-spares-metal"; exit 1; }; \
+	done
+	@for layout in $(TILE_SPARE)/route.odb $(LP)/route.odb; do \
+	  [ $(LP_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "release 1.5's loop report is older than $$layout: make flat-timing-lp"; exit 1; }; \
+	  [ $(LP_CHECKS)/spare_map_atb_top.txt -nt $$layout ] \
+	    || { echo "release 1.5's spare map is older than $$layout: make check-spares-lp"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	$(call handoff_level,atb_tile,$(TILE),atb_tile,1250)
@@ -772,6 +1017,15 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_metal.log 2>&1 \
 	  || { tail -5 build/checks/handoff_scan_atb_top_metal.log; exit 1; }
 	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(METAL_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_metal/spare_map.txt
+	$(call handoff_level,atb_top,$(LP),atb_top_lp,1250)
+	cmp $(HANDOFF)/atb_top_lp/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(LP_CHECKS)/loop_report.rpt $(LP_CHECKS)/slvt.rpt $(HANDOFF)/atb_top_lp
+	grep -v '^atb_top ' $(HANDOFF)/atb_top_spare/scan_chains.txt > $(HANDOFF)/atb_top_lp/scan_chains.txt
+	LEVEL=atb_top DEF=$(LP)/route.def OUT=$(HANDOFF)/atb_top_lp/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/atb_top_lp/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_lp.log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_atb_top_lp.log; exit 1; }
+	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(LP_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_lp/spare_map.txt
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -814,17 +1068,19 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 TEST_CHANGED_TARGETS := function-tile function-eco function-metal
 TEST_TARGETS := model-test function-top bench-sim bench-verilator refusal-test eco-bench-sim \
   eco-refusal-test grade-test metal-bench-sim metal-refusal-test metal-patch-mutants check-eco-source adder-proof \
-  survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan
+  survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan check-released-inputs lp-test
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list flat-timing \
+SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list top-lp flat-timing \
   check-slvt eco-flat-timing eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare \
-  check-spares flat-timing-metal check-slvt-metal check-spares-metal handoff signoff-runs check-floorplan \
+  check-spares flat-timing-metal check-slvt-metal check-spares-metal flat-timing-lp check-slvt-lp check-spares-lp \
+  check-lp-reference handoff signoff-runs check-floorplan \
   check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift eco-reset-x \
   check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900 check-floorplan-spare check-reservation-spare \
   scan-shift-spare reset-x-spare check-floorplan-metal check-reservation-metal scan-shift-metal reset-x-metal \
-  check-eco-source
+  check-floorplan-lp check-reservation-lp scan-shift-lp reset-x-lp \
+  check-eco-source check-released-inputs check-released-layouts
 
-test: $(ECO_SOURCE)/patched $(GRADE_SOURCE)/patched $(METAL_SOURCE)/patched
+test: $(ECO_SOURCE)/patched $(GRADE_SOURCE)/patched $(METAL_SOURCE)/patched $(LP_SOURCE)/patched
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target test-changed test-rest || status=1; \
 	exit $$status
@@ -882,6 +1138,17 @@ METAL_SIM_FLAGS := SIM_SOURCE=$(METAL_SOURCE)/ SIM_DESIGN=designs/atb_top_metal.
 metal-bench-sim metal-bench-verilator metal-refusal-test metal-patch-mutants: metal-%: $(METAL_SOURCE)/patched
 	$(MAKE) --no-print-directory $* $(METAL_SIM_FLAGS)
 
+# Release 1.5's RTL and testbench are release 1.4's unless eco/lp/ holds a patch. Only then do its function checks
+# and its proof run here; otherwise release 1.4's, which function-metal, metal-bench-sim and metal-refusal-test
+# run, are release 1.5's.
+lp-test: $(LP_SOURCE)/patched $(METAL_SOURCE)/patched
+	@if diff -r -q $(METAL_SOURCE)/rtl $(LP_SOURCE)/rtl > /dev/null && diff -r -q $(METAL_SOURCE)/tb $(LP_SOURCE)/tb > /dev/null; then \
+	  echo "LP TEST: release 1.5's RTL and testbench equal release 1.4's, whose checks run in function-metal," \
+	    "metal-bench-sim and metal-refusal-test"; \
+	else \
+	  echo "LP TEST FAIL: release 1.5 has an RTL patch, and its function checks and proof are not written yet"; exit 1; \
+	fi
+
 # SIGNOFF_FLAGS="--release --record" makes the run a release and renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -897,14 +1164,15 @@ signoff-eco: eco eco-views
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
-# The eight sign-off runs, two at a time with 7 threads each, on layouts already built. A top's run reads its
-# tile's, so each tile goes ahead of its tops in its lane, and the metal top, over the spare tile, goes last.
+# The nine sign-off runs, two at a time with 7 threads each, on layouts already built. A top's run reads its
+# tile's, so each tile goes ahead of its tops in its lane, and the metal top and release 1.5's, both over the spare
+# tile, go last, side by side.
 SIGNOFF_LANES := signoff-lane-released signoff-lane-grade-spare
 
 signoff-runs:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(SIGNOFF_LANES) || status=1; \
-	$(MAKE) --no-print-directory -j1 THREADS=7 signoff-top-metal || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target THREADS=7 signoff-top-metal signoff-top-lp || status=1; \
 	exit $$status
 
 signoff-lane-released:
