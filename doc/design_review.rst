@@ -424,3 +424,59 @@ and found buildable from stage registers beside the stream islands, with about 1
        rules (inputs off the ties, a load, a flop's scan and clock as before) and writes what is free per island
        and unit.
      - ``make check-spares-metal`` (metal-eco-1); the integration notes
+
+Review of the power and area recovery
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1 Building release 1.5 can change the released layouts
+     - The flow loads ``flow/atb_top/*.tcl`` by the cell's name, and they are stamp inputs of release 1.0's top,
+       the grade's top and release 1.3's spare stage; a change made there for release 1.5 rebuilds the released
+       masks, and the abstract comparison would not see a mirrored SRAM.
+     - serious
+     - Release 1.5's settings, floorplan, clock, spare and stage scripts are files of its own
+       (``flow/atb_top_lp``), read from an overlay of the repository (``build/lp_root``) by its own stage rules;
+       it has its own build folders, hooks and trial settings. ``released/inputs.sha256`` lists the 117 files
+       that the earlier releases' stages, scripts and sign-off configurations read, and
+       ``released/layouts.sha256`` the routed DEF and merged GDS of the eight earlier layouts.
+     - ``make check-released-inputs`` (in ``make test`` and ``make signoff``) and ``make check-released-layouts``
+       (in ``make signoff``), each seen failing by hand and by the sign-off faults ``released_input_changed``
+       (the query SRAMs mirrored in ``flow/atb_top/floorplan.tcl``) and ``released_layout_changed`` (a cell of
+       release 1.0's routed DEF moved); the layouts' digests were written from this machine's build of commit
+       102b501 (run breakdown-1), and a clean ``make signoff`` is still to compare them
+   * - P2 A top-own power figure rewards moving power into the macros
+     - The report charges a net's switching to its driver, so fewer repeaters on the SRAM-driven read data would
+       lower the top's own figure while the wire's switching moves into the SRAMs' rows.
+     - serious
+     - The goal is the block's ``power_mw``, with the same tile run and SRAM figures, at most 83.00 mW: release
+       1.4's 84.706 less 15% of its top-own 11.363 mW (run breakdown-1). No read-data bus was moved.
+     - ``[[goal]] power_mw`` in ``signoff/atb_top_lp.toml``; both releases by instance group in run lp-2
+       (``scripts/power_breakdown.py --compare``)
+   * - P3 Equal function shown only on the bench's own stimulus
+     - A new clock gate on the drain sequencer could change ``te_req_ready`` only inside the window that the bench
+       cannot reach.
+     - serious
+     - Release 1.5 has no RTL change: its source is release 1.4's patched copy with ``eco/lp/`` empty, so the
+       proof is not needed; ``make lp-test`` fails if a patch appears there without its checks.
+     - ``make lp-test`` (in ``make test``); the sign-off rtl check of ``atb_top_lp`` against release 1.4's RTL
+   * - P4 The clock insertion delay is not held
+     - The chip balances its clock to the block's insertion delay; a new tree moves it.
+     - serious
+     - The registers' mean arrival is read from the routed layout at SS and FF and the views' clock tree path
+       compared with release 1.4's; the tree builder's root buffer is resized once the tree stands.
+     - Run lp-2: the registers' mean 374.3 and 222.8 ps against 376.0 and 226.0 (within 5 ps); the views' clock
+       tree path 370.6 and 226.8 ps against 371.9 and 231.9, so 5.1 ps early at FF, an open miss; the SRAMs keep
+       a lead of 69.0 to 90.3 ps at FF
+   * - P5 CI has no room for another function check
+     - A fourth function lane with a proof would take ``make test`` to about 1,400 s.
+     - serious
+     - Release 1.5 adds no function check: its RTL and bench are release 1.4's, whose checks already run;
+       ``lp-test`` and ``check-released-inputs`` take seconds.
+     - The CI trial time in the README

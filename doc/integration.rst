@@ -88,7 +88,8 @@ and top900-2.
   400 ps. Slew at the clock pins is at most 29 ps at typical.
 - Power and drop, with the workload run at 1.111 ns and the SRAMs counted at 6.75 and 2.25 mW: the tile 3.20 mW
   (2.84 mW at 1.25 ns in release 1.1), of which leakage 0.029 mW (0.026), and the block 96.0 mW (84.5 mW), of
-  which the top's own cells leak 1.14 mW (1.11 mW). The 384 SLVT cells of each tile add 0.003 mW of leakage a
+  which the top's cells and SRAMs leak 1.14 mW (1.11 mW; in release 1.4 the SRAMs 1.03 mW of it and the top's own
+  cells 0.08 mW, run breakdown-1). The 384 SLVT cells of each tile add 0.003 mW of leakage a
   tile. Static drop from the bumps: tile 0.115% (limit 0.3%), top VDD 1.31% and VSS 1.15% (limit 1.7%).
 - Scan, the grade's one change at a port, in test mode only. Each tile chain starts and ends at a top register
   beside its scan port, so bits 0 to 63 are chains of 275 flops (273 in the tile and one top register at each
@@ -186,6 +187,24 @@ the used spares marked. Figures are from run metal-eco-1.
   ps with ``te_req_ready`` as before, loop +118.6 ps, flat hold at FF +7.0 ps, the top's VDD drop 1.16%, and the
   block 84.71 mW at TT (84.70 mW in release 1.3). The new paths have over 550 ps of setup slack and over 33 ps of
   hold slack.
+
+Release 1.5: power and area recovery of the top (in work)
+---------------------------------------------------------
+
+Release 1.5 is release 1.4's function in a new layout of the top over release 1.3's spare tile, with the same
+pins, outline and abstract (release 1.0's byte for byte). It is not signed off as a release yet; figures are from
+run lp-2. ``make handoff`` puts its views in ``build/handoff/atb_top_lp``, with its chain list and spare map.
+
+- Power by consumer at TT on the workload: the top's own cells 8.38 mW (11.36 in release 1.4), the query SRAMs'
+  Liberty part 9.49 mW (9.38) beside their 24 mW of the specification, the other SRAMs 9.15 mW (9.15) beside 8 mW,
+  the tiles 22.81 mW (unchanged): the block 81.84 mW (84.71).
+- Clock: the registers' mean arrival from the routed layout is 374.3 ps at SS and 222.8 ps at FF (376.0 and 226.0
+  in release 1.4); the timing views' clock tree path is 370.6 and 226.8 ps (371.9 and 231.9), 5.1 ps earlier at FF,
+  over the 5 ps that the release allows. The SRAMs lead the registers' mean by 69.0 to 90.3 ps at FF.
+- Function and pins are release 1.4's, cycle for cycle, in the functional mode. The chains are stitched anew:
+  76 chains of 253 to 275 flops, so test patterns are generated again from the new chain list.
+- Crosstalk: the place-and-route tool's cures for nets that run into or over the tiles and SRAMs are off, and
+  crosstalk is not analysed by the project or the sign-off command.
 
 Outline and pins
 ----------------

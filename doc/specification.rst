@@ -540,7 +540,7 @@ and the sum stays 2%. For the top's analysis the M9 straps are fed at bump sites
 rail, 32 VDD and 27 VSS sites over the die, each a 16 um pad modelled as five points on the strap under it
 (``scripts/bump_sources.py``). This is the core's bump assumption, and the integration notes state it.
 
-The loads in the top's analysis, about 86 mW or 123 mA a rail at TT:
+The loads in the top's analysis, about 85 mW or 121 mA a rail at TT (release 1.4, run breakdown-1):
 
 .. list-table::
    :header-rows: 1
@@ -548,18 +548,26 @@ The loads in the top's analysis, about 86 mW or 123 mA a rail at TT:
    * - Load
      - Power
      - Current
-   * - four query SRAMs, 6 mW each
-     - 24 mW
-     - 34 mA
-   * - row statistics, cosine and sine, two banks, 2 mW each
-     - 8 mW
-     - 11 mA
+   * - four query SRAMs, 6 mW each, and their Liberty power (internal, leakage and the switching of the nets that
+       they drive)
+     - 24 + 9.4 mW
+     - 47 mA
+   * - row statistics, cosine and sine, two banks, 2 mW each, and their Liberty power
+     - 8 + 9.2 mW
+     - 24 mA
    * - eight tiles, each with the power of its own run
-     - 22.6 mW
+     - 22.8 mW
      - 32 mA
    * - the top's own cells, from the workload run
-     - about 29 mW
-     - about 41 mA
+     - 11.4 mW
+     - 16 mA
+
+The sign-off command adds each SRAM's figure above to the power that its Liberty view gives, so an SRAM's row holds
+both. An earlier version of this table gave the top's own cells about 29 mW: that was the sum of every
+instance row of the power report, the SRAMs' Liberty power (18.5 mW) included. The top's own cells are the
+11.4 mW of release 1.4 (13 mW on the earlier layout of run ir-1). Of them, 3.1 mW are the repeaters of the
+stream and fabric inputs, which the workload moves about twice a cycle, 1.7 mW the clock tree and 3.1 mW the
+registers (run breakdown-1).
 
 The top's own cells draw most where the SRAM buses are buffered. The rows between the south tile row and the
 query SRAMs (the south strip, 4 um high) take 2.5 mW, 2.0 mW of it in 60 um under query SRAM 1, where the
@@ -921,3 +929,43 @@ spare tile, and no port changes. The 900 MHz grade has no spares and stays at re
 - Sign-off compares the layout with release 1.3's (``[frozen]``): ports, pins, pin order, outline, base layers,
   clock tree and the layers from V5 up are kept, with no exception. ``scripts/mask_list.py`` lists which GDS layers
   of the merged top differ from release 1.3's and fails if one outside M1 to M5 and V1 to V4 does.
+
+Release 1.5: power and area recovery of the top
+-----------------------------------------------
+
+Release 1.5 is release 1.4's function in a new layout of the top, for lower power and fewer cells. The level
+``atb_top_lp`` keeps the cell ``atb_top`` over release 1.3's spare tile, on release 1.0's die, tile places, SRAM
+places and pins; the abstract is release 1.0's byte for byte. The 900 MHz grade stays release 1.2. The causes are
+those of run breakdown-1, and the trials those of run lp-1.
+
+- Function. The source is release 1.4's patched copy with no patch of its own (``eco/lp/`` is empty), so the RTL,
+  the bench and their checks are release 1.4's, and no equivalence proof between the two RTLs is needed. In the
+  ``shift`` mode the chains are stitched anew, so the chain lists and test patterns are new.
+- Isolation. Release 1.5's settings, floorplan, clock, spare and stage scripts are files of its own
+  (``flow/atb_top_lp``), which its stages read from an overlay of the repository in which they stand in the place
+  of ``flow/atb_top`` and of the flow's stage scripts. The files that releases 1.0 to 1.4 and the grade read, and
+  the routed DEF and merged GDS of their release runs, are listed with their digests in ``released/``, and
+  ``make check-released-inputs`` and ``make check-released-layouts`` compare them.
+- Inputs. An input of the stream or fabric port that meets registers alone gets no buffer at the port, since the
+  outside drives it as a BUFx2 does and the workload moves these inputs about twice a cycle. An input that meets
+  logic keeps its buffer.
+- Repair. Electrical repair keeps to the libraries' and the constraints' limits. The place-and-route tool also
+  buffers nets that run into or over the tiles and SRAMs against crosstalk (release 1.4's write data took a buffer
+  every 20 to 30 um at slews of 17 to 43 ps); no limit asks for that and the sign-off command does not time
+  crosstalk, so it is off, and crosstalk is judged by nothing. Hold repair may use the kit's hold buffers
+  (HB1xp67 to HB4xp67), and each net it buffers is repaired for slew again with a 20% margin. Layout adds no clock
+  inverter to a data path, and the scan enable's tree is made of buffers.
+- Layers. The fabric's write data to the six SRAMs keeps to M5 to M7 and the fabric inputs, which cross the south
+  tile row from their pins on M7, to M6 and M7, where the wire has a third of M2's resistance. The SRAMs keep
+  release 1.0's orientation, and no region is added. M7 keeps one track in three reserved, and M8 and M9 carry the
+  supply.
+- Placement density. The target is 0.50 (0.60 in release 1.0), so that every unit's spare island finds free
+  sites within reach: the registers of column 2 stand in the strips above and below query SRAM 2, and their
+  centroid on the SRAM.
+- Clock. The tree is release 1.0's plan (root at the spine centre, trunk to the columns, SRAMs on early
+  branches). The tree builder's root buffer becomes a BUFx6f once the tree stands, which brings the insertion delay
+  that the timing views give the chip nearer to release 1.4's (runs lp-1 and lp-2).
+- Spares. The 34 islands of release 1.3's plan are placed by release 1.3's spare stage on the routed layout, all
+  free, with the plan's mix, coverage, scan and clock rules. The port budgets count from the functional register
+  nearest the registers' mean arrival on the layout before the spares, which the flow writes and the sign-off
+  configuration names (``make check-lp-reference`` compares the two).

@@ -434,6 +434,33 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - not run (35 nets)
      - 0, SRAMs as black boxes
      - 34,625 cells; every row of ``signoff.csv`` unchanged
+   * - breakdown-1
+     - top, release 1.4
+     - release 1.4 rebuilt, the spare tile signed off, power and ir of the metal top, power and cells by group
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 34,625 cells; ``power_mw`` 84.706, the top's own 11.363
+   * - lp-1
+     - top, release 1.5
+     - ten trials of settings, to global route or routing, judged by sign-off's power, electrical and slack
+     - sign-off +30.0 to +71.8 on the routed trials
+     - 0
+     - sign-off +6.7 to +8.4
+     - 0
+     - 0
+     - 22,386 to 35,126 cells; ``power_mw`` 81.339 to 83.369
+   * - lp-2
+     - top, release 1.5
+     - new layout of the top with its spares, whole sign-off and project checks
+     - sign-off +37.3 (flat +16.9)
+     - 0
+     - sign-off +7.0 (flat +6.2)
+     - 0
+     - 0, SRAMs as black boxes
+     - 23,384 cells; ``power_mw`` 81.835; spare island of column 2 at 25.46 um (limit 25)
 
 Records of the runs that decided something:
 
@@ -476,3 +503,6 @@ Records of the runs that decided something:
 - `metal-eco-1 <metal-eco-1.rst>`_
 - `release-7 <release-7.rst>`_
 - `release-8 <release-8.rst>`_
+- `breakdown-1 <breakdown-1.rst>`_
+- `lp-1 <lp-1.rst>`_
+- `lp-2 <lp-2.rst>`_

@@ -95,6 +95,22 @@ atb_top_eco,setup_slack_ns,0.016814
 atb_top_eco,synth_cells,17788
 atb_top_eco,timed_endpoints,21660
 atb_top_eco,wire_length_um,427883
+atb_top_lp,bench_drain_cycles,154
+atb_top_lp,bench_ds_latency_cycles,11
+atb_top_lp,bench_late_drain_cycles,150
+atb_top_lp,bench_pass_cycles,256
+atb_top_lp,cell_area_um2,3104.8
+atb_top_lp,core_area_um2,36394.1
+atb_top_lp,die_area_um2,76363
+atb_top_lp,excepted_endpoints,0
+atb_top_lp,exceptions,1
+atb_top_lp,hold_slack_ns,0.006956
+atb_top_lp,period_ns,1.25
+atb_top_lp,power_mw,81.8353
+atb_top_lp,setup_slack_ns,0.037336
+atb_top_lp,synth_cells,17753
+atb_top_lp,timed_endpoints,21874
+atb_top_lp,wire_length_um,397743
 atb_top_metal,bench_drain_cycles,154
 atb_top_metal,bench_ds_latency_cycles,11
 atb_top_metal,bench_late_drain_cycles,150
