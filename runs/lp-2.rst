@@ -112,7 +112,12 @@ Open
 
 - The spare check fails on one island: ``column2`` stands 25.46 um from the centroid of the 74 registers it
   serves (at most 25; the spare stage measured 24.86 um). The column's registers stand in the strips above and
-  below query SRAM 2, so their centroid lies on the SRAM, and the free sites nearest it are east of the SRAM.
+  below query SRAM 2, so their centroid (267.9, 75.2 um) lies on the SRAM. West of it the partial-sum banks stand
+  2.3 um from the SRAM's pin edge, and the strips above and below are 4 um high, so the only sites within reach
+  are east of the SRAM, within about 3 um of its edge; the island's cells run east from there. In release 1.4 the
+  column's registers stood east of the SRAM (centroid 291.5, 91.9 um). The spare stage measures an island by the
+  middle of its extent and the check by the mean of its cells' centres, so the stage took at 24.86 um what the
+  check refuses at 25.46 um.
   A room kept beside each query SRAM's pin edge by a soft placement blockage (tried after this run) moved the
   placement so far that the clock stage found no tree net near query SRAM 3 with the SRAMs' lead, and was taken
   out again.
