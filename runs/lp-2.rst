@@ -118,6 +118,15 @@ Open
   column's registers stood east of the SRAM (centroid 291.5, 91.9 um). The spare stage measures an island by the
   middle of its extent and the check by the mean of its cells' centres, so the stage took at 24.86 um what the
   check refuses at 25.46 um.
+  Trials after this run (``tries/column2_east.tcl`` and ``tries/column2_root.tcl``, each built whole in folders of
+  its own): an inclusive region of the database for column 2's registers in the spine east of query SRAM 2
+  (x 290.5 to 300, y 48 to 140 um; taken out once global routing is done, so that the spares may stand in it)
+  puts the island 0.12 um from its registers' centroid and every other column's within 7.7 um, with setup
+  +15.7 ps and hold +7.2 ps in the flow's report. The tree of that placement is later: the views give 386.6 and
+  237.8 ps at SS and FF with the root as a BUFx6f, 383.4 and 237.8 ps with the root as built (release 1.4: 371.9
+  and 231.9). With leaf clusters of 12 registers the tree came early enough, but no tree net within 100 um of
+  query SRAM 3 then led the registers by the SRAMs' 66 ps at FF, and the clock stage stopped. The layout of this
+  run stays the release candidate until the clock of the region's placement is brought within 5 ps.
   A room kept beside each query SRAM's pin edge by a soft placement blockage (tried after this run) moved the
   placement so far that the clock stage found no tree net near query SRAM 3 with the SRAMs' lead, and was taken
   out again.

@@ -171,6 +171,11 @@ proc scan_enable_buffers_only {} {
   puts "scan enable: [llength $inverters] inverters made buffers"
 }
 
+# REGIONS
+# Registers that must stand in a box, as {pattern {x0 y0 x1 y1}} in um: an inclusive region of the database, which
+# placement keeps them in. None by default.
+set register_regions {}
+
 # TRIALS
 # A trial's settings (tries/NAME.tcl, chosen by make's LP_TRY) are read last and build in a folder of their own.
 if {[info exists ::env(LP_TRY_FILE)] && $::env(LP_TRY_FILE) ne ""} {

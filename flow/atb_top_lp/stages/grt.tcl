@@ -22,4 +22,9 @@ detailed_placement
 check_placement
 global_route -end_incremental
 
+# The regions of the settings have served placement; the spare stage places into them too.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_stage grt

@@ -8,6 +8,26 @@ read_db $out/floorplan.odb
 read_constraints
 set_dont_use $dont_use
 
+# REGIONS
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set index 0
+foreach {pattern box} $register_regions {
+  set region [odb::dbRegion_create $block region_$index]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $micron)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set cells [get_cells $pattern -filter "ref_name =~ SDFH*"]
+  if {![llength $cells]} {
+    error "no register matches $pattern"
+  }
+  foreach cell $cells {
+    $region addInst [$block findInst [get_full_name $cell]]
+  }
+  puts "region_$index: [llength $cells] registers of $pattern in $box um"
+  incr index
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
