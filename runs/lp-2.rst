@@ -126,7 +126,11 @@ Open
   237.8 ps at SS and FF with the root as a BUFx6f, 383.4 and 237.8 ps with the root as built (release 1.4: 371.9
   and 231.9). With leaf clusters of 12 registers the tree came early enough, but no tree net within 100 um of
   query SRAM 3 then led the registers by the SRAMs' 66 ps at FF, and the clock stage stopped. The layout of this
-  run stays the release candidate until the clock of the region's placement is brought within 5 ps.
+  run stays the release candidate until the clock of the region's placement is brought within 5 ps. Two more
+  trials on the region's placement let the SRAM taps reach 150 um: with leaf clusters of 12 registers
+  (``tries/c2_leaf12_reach.tcl``) the views give 369.4 and 225.7 ps (-2.6 and -6.3) and the registers' mean 366.5
+  and 217.8 ps; with 16 (``tries/c2_leaf16_reach.tcl``) 394.1 and 244.4 ps. The tree builder's latency does not
+  follow the cluster size in order, so no setting of it was kept.
   A room kept beside each query SRAM's pin edge by a soft placement blockage (tried after this run) moved the
   placement so far that the clock stage found no tree net near query SRAM 3 with the SRAMs' lead, and was taken
   out again.
