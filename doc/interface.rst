@@ -4,7 +4,8 @@ Interface specification
 ``atb_top`` has one clock, ``clk`` (800 MHz), and one synchronous active-low reset, ``rst_n``. It talks to the
 tensor engine on a score stream (``te_req_*``) and a dS return (``te_ds_*``), and to the rest of the chip on a
 256-bit packet port (``fab_*``). Every value is sampled on the rising edge of ``clk``. A transfer on a valid/ready
-pair happens in a cycle in which both are high. Arithmetic is defined in the arithmetic notes.
+pair happens in a cycle in which both are high. A source may lower valid or change its beat before the beat is
+taken, and may leave idle cycles between the beats of a packet or a pass. Arithmetic is defined in the arithmetic notes.
 
 Ports
 -----
@@ -139,7 +140,10 @@ Cases 3 to 6 depend on the offered beat's own ``te_req_last``, ``te_req_first`` 
 few gates, so ``te_req_ready`` has a combinational path from those inputs, timed at 1250 - 500 - 500 - 37 =
 213 ps. Case 6 joins case 4 ahead of the bank select, so it adds no gate to that path. All other causes come from
 registers. When the pass's table slot is loaded, its drain is done 153 cycles after the pass was closed, so passes
-of 154 beats or more never meet case 3. A stream in which every pass ends with a last beat never meets case 6.
+of 154 beats or more never meet case 3. A drain that waits for its table load or for a fabric read or clear of its
+bank is done 141 cycles after the edge that ends the wait: the edge that sets the slot's loaded flag, or the edge
+at which that request ends (for a read, the edge that loads its last response beat; for ``BANK_CLEAR``, the edge
+of its last write). A stream in which every pass ends with a last beat never meets case 6.
 
 A beat without ``te_req_first`` while no pass is open (after reset, after a last beat, after an overrun and after
 a cut) is accepted and returns dS, but is not accumulated. The next beat with ``te_req_first`` starts a pass.
@@ -190,7 +194,7 @@ Other bits are ignored.
      - ``ROW_STAT_WRITE``
      - 1
      - 0
-     - writes LSE (FP32, bits [31:0]) and D (FP32, bits [63:32]) of a row
+     - writes LSE (FP32, bits [31:0]) and D (FP32, bits [63:32]) of a row; bits [255:64] are ignored
    * - 0x3
      - ``TABLE_WRITE``
      - 8
@@ -244,7 +248,7 @@ Malformed packets
 - A header with an unknown opcode sets ``frame_error``, its beats up to ``fab_in_last`` are dropped, and it is
   answered by a header with bit 16 set.
 - A packet whose ``fab_in_last`` comes before its last data beat sets ``frame_error`` and is answered with bit 16
-  set. Data beats received before it have been written. Beats after the expected last one, up to
+  set. Data beats received before it have been written. A ``TABLE_WRITE`` cut short sets no loaded flag. Beats after the expected last one, up to
   ``fab_in_last``, are dropped and set ``frame_error``.
 - A header that arrives while a packet's data beats are expected ends that packet as above and starts a new one.
 
@@ -256,7 +260,7 @@ Row writes against the stream
 
 The query and row-statistics memories each have one port, shared by beats and row writes. Once a
 ``ROW_QUERY_WRITE`` or ``ROW_STAT_WRITE`` header is accepted, ``te_req_ready`` falls and stays low until the write
-is done. The data beats are accepted only after every beat already in the pipeline has read its row. The write
+is done. The write is done at the edge after the one that takes its last data beat. The data beats are accepted only after every beat already in the pipeline has read its row. The write
 therefore falls exactly between two beats: every beat accepted before the last data beat of the write uses the old
 row, and every beat accepted after it uses the new one.
 
@@ -274,7 +278,8 @@ Each bank is in one of three states:
      - Allows
    * - clear
      - 0
-     - ``BANK_CLEAR`` or ``BANK_READ_CLEAR`` done
+     - ``BANK_CLEAR`` or ``BANK_READ_CLEAR`` done; a bank that a first beat made filling while the request ran
+       stays filling
      - a pass may start on it
    * - filling
      - 1
@@ -303,7 +308,9 @@ that the drain leaves free.
 Bank port
 ~~~~~~~~~
 
-Each bank has one port. A drain that adds into a bank waits while a fabric read or clear of that bank runs, and a
+Each bank has one port. A read or clear that starts on a clear bank may meet a first beat naming that bank, and the
+order is free: the request runs first and the block's drains wait for it, or the bank becomes filling first and
+the request waits until the block's last pass has drained. A drain that adds into a bank waits while a fabric read or clear of that bank runs, and a
 fabric read or clear waits while a drain runs on that bank. The response header of a bank read is sent when the
 read starts, after any wait.
 
@@ -374,6 +381,15 @@ header is taken at that edge or later. A ``STATUS_CLEAR`` clears at one edge, an
 at the next edge, or later while the response port still holds an earlier response. A bit set at the clearing
 edge stays set.
 
+``prob_special`` is set at the edge at which the tensor engine captures the beat's dS, ``frame_error`` at the edge
+after the one that takes the beat that makes a packet malformed, ``drain_special`` by the edge at which the drain
+is done, and ``post_special`` by the edge after that one (a partial sum of the last rotation pair is written at
+the done edge). A bank becomes filling at the edge that takes its first beat, and clear at the edge of the clear's
+last write. ``drain_busy`` rises at the edge that takes a closing beat, or at the edge that ends the cycle of a
+cut. A ``TABLE_WRITE`` sets its slot's loaded flag one edge before its response header is loaded, or earlier while
+the response port still holds an earlier response. At the edge at which a drain is done, ``drain_busy`` falls, the
+slot's loaded flag clears and, for a block-last pass, the bank becomes held.
+
 ``beat_dropped`` is set by a beat without ``te_req_first`` that is accepted while no pass is open: after reset,
 after a pass's last beat, after an overrun or after a cut, until the next first beat. Such a beat returns its dS
 and is not accumulated (see Refusal). A first beat, a beat of an open pass and the 257th beat of a pass, which
@@ -406,7 +422,9 @@ Reset
 of reset, ``te_req_ready``, ``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low (they come from
 registers, so they fall one cycle after reset is sampled; a beat taken at that edge is discarded and returns no
 dS). Reset discards the pass in progress, every beat in
-the pipeline and the packet being received or sent. It clears the status bits and loaded flags and sets both banks
+the pipeline and the packet being received or sent. Data beats of that packet taken before the reset edge have
+been written, and of a ``TABLE_WRITE`` beat, whose eight words are written one a cycle, those written by that
+edge. It clears the status bits and loaded flags and sets both banks
 held. The memories keep their contents. The tensor engine and the fabric are not reset with the block, so the
 remainder of a cut request packet is dropped (see Malformed packets), and stream beats are discarded until a
 first beat (see Refusal).
