@@ -25,7 +25,10 @@ TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/atb_tile.lef
 	signoff-lane-grade-spare test-changed test-rest adder-proof \
 	lp-synth lp-place lp-cts lp-grt lp-route lp-repeaters released-inputs-list released-layouts-list check-released-inputs \
 	check-released-layouts check-lp-reference top-lp flat-timing-lp check-slvt-lp scan-shift-lp reset-x-lp \
-	check-floorplan-lp check-reservation-lp check-spares-lp signoff-top-lp function-lp lp-test
+	check-floorplan-lp check-reservation-lp check-spares-lp signoff-top-lp function-lp lp-test \
+	function-reset reset-bench-sim reset-bench-verilator reset-patch-mutants top-reset mask-list-reset flat-timing-reset \
+	check-slvt-reset scan-shift-reset reset-x-reset check-floorplan-reset check-reservation-reset check-spares-reset \
+	signoff-top-reset
 
 all: tile top
 
@@ -877,6 +880,153 @@ lp-repeaters:
 	  > $(LP_BASE)/$(LP_STAGE)_repeaters.log 2>&1 || { tail -5 $(LP_BASE)/$(LP_STAGE)_repeaters.log; exit 1; }
 	@grep '^REPEATERS' $(LP_BASE)/$(LP_STAGE)_repeaters.log
 
+# RELEASE 1.6: RESET REPAIR IN METAL
+# Release 1.4's top with two repairs of its reset: the top's own reset lasts at least three cycles, so that the
+# tiles' reset overlaps it, and the ports stay closed until every stage of the reset path is high; and a fabric data
+# beat taken at the edge that samples reset writes nothing. The change is a pair of patches in eco/reset/, applied
+# after release 1.4's to a copy of its own, and is made on release 1.4's spares in the metal and via layers alone.
+RESET := build/atb_top_reset
+RESET_SOURCE := build/reset_source
+RESET_PATCHES := $(METAL_PATCHES) eco/reset/reset_repair.patch eco/reset/reset_repair_bench.patch
+RESET_TOP_RTL := $(addprefix $(RESET_SOURCE)/,$(TOP_RTL))
+
+$(RESET_SOURCE)/source.stamp: always
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(RESET_PATCHES)
+
+$(RESET_SOURCE)/patched: $(RESET_SOURCE)/source.stamp
+	rm -rf $(RESET_SOURCE)/rtl $(RESET_SOURCE)/tb
+	cp -r rtl tb $(RESET_SOURCE)/
+	for patch in $(RESET_PATCHES); do patch -d $(RESET_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# Release 1.6's testbench and RTL, and the mutants of its patch
+function-reset: $(RESET_SOURCE)/patched
+	$(SIGNOFF) run signoff/atb_top_reset.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/function/atb_top_reset
+
+RESET_SIM_FLAGS := SIM_SOURCE=$(RESET_SOURCE)/ SIM_DESIGN=designs/atb_top_reset.json SIM_BUILD=build/sim_reset \
+  PATCH_MUTANTS=eco/reset/mutants.json
+
+reset-bench-sim reset-bench-verilator reset-patch-mutants: reset-%: $(RESET_SOURCE)/patched
+	$(MAKE) --no-print-directory $* $(RESET_SIM_FLAGS)
+
+# The patched RTL, synthesized as release 1.4's was, over the spare tile's views: the reference of the equivalence
+# check and the netlist against which the change's gates are read.
+$(RESET)/synth.stamp: $(RESET_SOURCE)/patched $(TILE_SPARE_VIEWS) always
+	@scripts/stamp.sh $@ $(RESET_TOP_RTL) constraints/atb_top.sdc $(SYNTH_INPUTS) $(TILE_SPARE)/atb_tile_ss.lib \
+	  $(TILE_SPARE)/atb_tile.lef margin=$(ECO_SYNTH_MARGIN)
+
+$(RESET)/synth.v: $(RESET)/synth.stamp
+	$(call synthesize,atb_top,$(RESET_TOP_RTL),$(TILE_SPARE)/atb_tile_ss.lib $(SRAM_LIBS),$(TOP_SPARE_MACRO_LEFS),$(ECO_SYNTH_MARGIN),$(RESET))
+
+# The rewiring runs the flow's metal change (flow/metal_eco.tcl) in an overlay of the repository (RESET_ROOT) in
+# which the top's change file is release 1.6's own (RESET_FLOW), so that release 1.4's stays as released. The
+# routing, splice and finish of the changed nets are release 1.4's stages, on release 1.4's routed top.
+RESET_ROOT := build/reset_root
+RESET_FLOW := flow/atb_top_reset
+RESET_LINKED := $(wildcard flow/*.tcl flow/*.py flow/atb_top/*.tcl)
+
+$(RESET_ROOT)/links.stamp: always
+	@scripts/stamp.sh $@ $(foreach file,$(RESET_LINKED) $(RESET_FLOW)/metal_eco.tcl,link=$(file))
+
+$(RESET_ROOT)/made: $(RESET_ROOT)/links.stamp
+	rm -rf $(RESET_ROOT)/flow
+	find $(RESET_ROOT) -mindepth 1 -maxdepth 1 -type l -delete
+	mkdir -p $(RESET_ROOT)/flow/atb_top
+	for entry in build constraints designs eco models rtl scripts signoff tb tools; do \
+	  ln -s $(CURDIR)/$$entry $(RESET_ROOT)/$$entry; done
+	for file in $(RESET_LINKED); do ln -s $(CURDIR)/$$file $(RESET_ROOT)/$$file; done
+	ln -sfn $(CURDIR)/$(RESET_FLOW)/metal_eco.tcl $(RESET_ROOT)/flow/atb_top/metal_eco.tcl
+	ln -s $(CURDIR)/flow/atb_tile $(RESET_ROOT)/flow/atb_tile
+	touch $@
+
+$(RESET)/metal_edit.stamp: $(METAL)/route.odb $(RESET_ROOT)/made always
+	@scripts/stamp.sh $@ $(METAL)/route.odb $(PNR_INPUTS) flow/metal_eco.tcl $(RESET_FLOW)/metal_eco.tcl \
+	  flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(RESET)/metal_edit.def: $(RESET)/metal_edit.stamp
+	cd $(RESET_ROOT) && METAL_START=$(METAL) $(call place_and_route,atb_top,metal_eco,$(RESET))
+
+$(RESET)/metal_routed.def: $(RESET)/metal_edit.def flow/metal_route.tcl
+	$(call place_and_route,atb_top,metal_route,$(RESET))
+
+$(RESET)/route.stamp: $(RESET)/metal_routed.def always
+	@scripts/stamp.sh $@ $(RESET)/metal_routed.def $(RESET)/metal_wires.txt $(RESET)/metal_edit.def \
+	  $(METAL)/route.def flow/splice_def.py flow/metal_finish.tcl flow/report.tcl flow/image.tcl
+
+$(RESET)/route.odb: $(RESET)/route.stamp
+	$(PYTHON) flow/splice_def.py $(METAL)/route.def $(RESET)/metal_edit.def $(RESET)/metal_routed.def \
+	  $(RESET)/metal_nets.txt $(RESET)/metal.def
+	$(call place_and_route,atb_top,metal_finish,$(RESET))
+	$(call report,atb_top,route,$(RESET))
+	$(call draw,atb_top,route,$(TOP_SPARE_MACRO_LEFS),$(RESET))
+
+$(RESET)/gds.stamp: $(RESET)/route.odb $(TILE_SPARE)/atb_tile.gds always
+	@scripts/stamp.sh $@ $(RESET)/route.def $(TILE_SPARE)/atb_tile.gds $(TOP_SPARE_MACRO_LEFS) flow/gds.py $(GDS_INPUTS)
+
+$(RESET)/atb_top.gds: $(RESET)/gds.stamp
+	$(call stream,atb_top,$(TOP_SPARE_MACRO_LEFS),$(TILE_SPARE)/atb_tile.gds,$(SRAM_LEFS),$(RESET))
+
+$(RESET)/views.stamp: $(RESET)/route.odb always
+	@scripts/stamp.sh $@ $(RESET)/route.odb $(RESET)/route.spef constraints/atb_top.sdc $(PNR_INPUTS) \
+	  flow/views.tcl flow/atb_top/setup.tcl $(TILE_SPARE_VIEWS)
+
+$(RESET)/atb_top_full.lef $(RESET)/atb_top_ss.lib $(RESET)/atb_top_tt.lib $(RESET)/atb_top_ff.lib &: \
+  $(RESET)/views.stamp
+	$(call views,atb_top,$(RESET))
+	mv $(RESET)/atb_top.lef $(RESET)/atb_top_full.lef
+
+# The abstract of release 1.6 must be release 1.0's, as for release 1.4.
+$(RESET)/atb_top.lef: $(RESET)/atb_top_full.lef $(RESET)/route.odb $(TOP)/atb_top.lef flow/abstract.py \
+  scripts/same_abstract.py
+	$(PYTHON) flow/abstract.py $(RESET)/atb_top_full.lef $(RESET)/route.def $(TECH_LEF) $(RESET)/atb_top_abstract.lef
+	$(PYTHON) scripts/same_abstract.py $(RESET)/atb_top_abstract.lef $(TOP)/atb_top.lef
+	cp $(TOP)/atb_top.lef $@
+
+RESET_STAGES := $(addprefix $(RESET)/,metal_edit.def metal_routed.def route.odb atb_top_full.lef atb_top_ss.lib \
+  atb_top_tt.lib atb_top_ff.lib)
+$(RESET_STAGES): private export TILE_BUILD := $(TILE_SPARE)
+$(RESET_STAGES): private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
+
+# The change's region, its nets highlighted
+$(RESET)/metal_change.png: $(RESET)/route.odb flow/metal_image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_BUILD=$(RESET) IMAGE_LEFS="$(TOP_SPARE_MACRO_LEFS)" $(OPENROAD) -gui -no_splash \
+	  -exit flow/metal_image.tcl > $(RESET)/metal_image.log 2>&1 || { tail -5 $(RESET)/metal_image.log; exit 1; }
+
+top-reset: $(RESET)/synth.v $(RESET)/atb_top.gds $(RESET)/atb_top.lef $(RESET)/metal_change.png
+
+# The masks: each GDS layer of the merged top, against release 1.4's
+$(RESET)/mask_list.txt: $(RESET)/atb_top.gds $(METAL)/atb_top.gds scripts/mask_list.py
+	$(PYTHON) scripts/mask_list.py $(METAL)/atb_top.gds $(RESET)/atb_top.gds atb_top $@
+
+mask-list-reset: $(RESET)/mask_list.txt
+
+# The project's checks on release 1.6's whole block, as for release 1.4, with release 1.6's source
+RESET_CHECKS := build/checks_reset
+RESET_CHECK_FLAGS := CHECKS=$(RESET_CHECKS) TOP_BUILD=$(RESET) TILE_BUILD=$(TILE_SPARE) CHECK_SOURCE=$(RESET_SOURCE)
+
+flat-timing-reset check-slvt-reset scan-shift-reset reset-x-reset: %-reset: $(RESET_SOURCE)/patched
+	$(MAKE) --no-print-directory $* $(RESET_CHECK_FLAGS)
+
+flat-timing-reset: private export PORT_REFERENCE := $(TOP_SPARE_REFERENCE)
+
+check-floorplan-reset:
+	$(call check_floorplan,atb_top,$(RESET)/route.def,$(TOP_SPARE_MACRO_LEFS))
+
+check-reservation-reset:
+	$(MAKE) --no-print-directory check-reservation RESERVATION_DEF=$(RESET)/route.def \
+	  RESERVATION_GDS=$(RESET)/atb_top.gds RESERVATION_LEF=$(RESET)/atb_top.lef
+
+# The spares of release 1.6: release 1.4's used ones and the change's
+RESET_USED_SPARES := $(METAL_USED_SPARES) spare_reset_nand20 spare_reset_nand21 spare_reset_nor20 spare_reset_inv0 \
+  spare_reset_inv1 spare_reset_aoi22 spare_fabric1_nor20 spare_fabric1_inv0 spare_fabric1_nor21 spare_fabric1_nand20 \
+  spare_drain3_nand20 spare_drain3_inv0
+
+check-spares-reset:
+	$(call spare_check,atb_top,$(RESET),$(TOP_SPARE_REFERENCE),$(RESET_CHECKS),$(RESET_USED_SPARES))
+
+signoff-top-reset: top-reset
+	$(SIGNOFF) run signoff/atb_top_reset.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # THE RELEASED FILES
 # Releases 1.0 to 1.4 and the grade must build from exactly the files they were released from, and rebuild the
 # same routed DEF and merged GDS. released/inputs.sha256 lists the repository's files that their stages read
@@ -935,7 +1085,7 @@ endef
 # The loop report comes from make flat-timing, which reads the routed levels as they stand, so it must be newer
 # than both.
 handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top-900 check-slvt-900 tile-spare top-spare \
-  check-slvt-spare top-metal check-slvt-metal mask-list top-lp check-slvt-lp
+  check-slvt-spare top-metal check-slvt-metal mask-list top-lp check-slvt-lp top-reset check-slvt-reset mask-list-reset
 	@for layout in $(TILE)/route.odb $(TOP)/route.odb; do \
 	  [ build/checks/loop_report.rpt -nt $$layout ] || { echo "the loop report is older than $$layout: make flat-timing"; exit 1; }; \
 	done
@@ -964,6 +1114,12 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	    || { echo "release 1.5's loop report is older than $$layout: make flat-timing-lp"; exit 1; }; \
 	  [ $(LP_CHECKS)/spare_map_atb_top.txt -nt $$layout ] \
 	    || { echo "release 1.5's spare map is older than $$layout: make check-spares-lp"; exit 1; }; \
+	done
+	@for layout in $(TILE_SPARE)/route.odb $(RESET)/route.odb; do \
+	  [ $(RESET_CHECKS)/loop_report.rpt -nt $$layout ] \
+	    || { echo "release 1.6's loop report is older than $$layout: make flat-timing-reset"; exit 1; }; \
+	  [ $(RESET_CHECKS)/spare_map_atb_top.txt -nt $$layout ] \
+	    || { echo "release 1.6's spare map is older than $$layout: make check-spares-reset"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	$(call handoff_level,atb_tile,$(TILE),atb_tile,1250)
@@ -1026,6 +1182,15 @@ handoff: tile top top-views eco eco-views check-slvt eco-check-slvt tile-900 top
 	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_lp.log 2>&1 \
 	  || { tail -5 build/checks/handoff_scan_atb_top_lp.log; exit 1; }
 	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(LP_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_lp/spare_map.txt
+	$(call handoff_level,atb_top,$(RESET),atb_top_reset,1250)
+	cmp $(HANDOFF)/atb_top_reset/atb_top.lef $(HANDOFF)/atb_top/atb_top.lef
+	cp $(RESET_CHECKS)/loop_report.rpt $(RESET_CHECKS)/slvt.rpt $(RESET)/mask_list.txt $(HANDOFF)/atb_top_reset
+	grep -v '^atb_top ' $(HANDOFF)/atb_top_spare/scan_chains.txt > $(HANDOFF)/atb_top_reset/scan_chains.txt
+	LEVEL=atb_top DEF=$(RESET)/route.def OUT=$(HANDOFF)/atb_top_reset/scan_chains.txt \
+	  TILE_CHAINS=$(HANDOFF)/atb_top_reset/scan_chains.txt $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/scan_chains.tcl > build/checks/handoff_scan_atb_top_reset.log 2>&1 \
+	  || { tail -5 build/checks/handoff_scan_atb_top_reset.log; exit 1; }
+	cat $(SPARE_CHECKS)/spare_map_atb_tile.txt $(RESET_CHECKS)/spare_map_atb_top.txt > $(HANDOFF)/atb_top_reset/spare_map.txt
 	$(PYTHON) scripts/gds_contents.py $(TOP)/atb_top.gds $(TOP)/route.def atb_top $(TILE)/atb_tile.gds atb_tile \
 	  $(HANDOFF)/gds_contents.rpt $(SRAM_MACROS)
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | while read -r file; do \
@@ -1065,22 +1230,26 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # minutes to build, runs outside CI.
 # make test runs two lanes side by side, each about half of the work: the function checks of the tile and the two
 # changed tops, and the rest. The patched copies that both lanes read are made first.
-TEST_CHANGED_TARGETS := function-tile function-eco function-metal
+TEST_CHANGED_TARGETS := function-tile function-eco function-metal function-reset
 TEST_TARGETS := model-test function-top bench-sim bench-verilator refusal-test eco-bench-sim \
   eco-refusal-test grade-test metal-bench-sim metal-refusal-test metal-patch-mutants check-eco-source adder-proof \
-  survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan check-released-inputs lp-test
+  survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan check-released-inputs lp-test \
+  reset-bench-sim reset-patch-mutants
 # The hand-off set is collected before the sign-off runs, which compare its committed copies with it.
-SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list top-lp flat-timing \
+SIGNOFF_TARGETS := top-views eco eco-views tile-900 top-900 tile-spare top-spare top-metal mask-list top-lp top-reset \
+  flat-timing \
   check-slvt eco-flat-timing eco-check-slvt flat-timing-900 check-slvt-900 flat-timing-spare check-slvt-spare \
   check-spares flat-timing-metal check-slvt-metal check-spares-metal flat-timing-lp check-slvt-lp check-spares-lp \
-  check-lp-reference handoff signoff-runs check-floorplan \
+  check-lp-reference mask-list-reset flat-timing-reset check-slvt-reset check-spares-reset handoff signoff-runs \
+  check-floorplan \
   check-reservation scan-shift reset-x eco-check-floorplan eco-check-reservation eco-scan-shift eco-reset-x \
   check-floorplan-900 check-reservation-900 scan-shift-900 reset-x-900 check-floorplan-spare check-reservation-spare \
   scan-shift-spare reset-x-spare check-floorplan-metal check-reservation-metal scan-shift-metal reset-x-metal \
   check-floorplan-lp check-reservation-lp scan-shift-lp reset-x-lp \
+  check-floorplan-reset check-reservation-reset scan-shift-reset reset-x-reset \
   check-eco-source check-released-inputs check-released-layouts
 
-test: $(ECO_SOURCE)/patched $(GRADE_SOURCE)/patched $(METAL_SOURCE)/patched $(LP_SOURCE)/patched
+test: $(ECO_SOURCE)/patched $(GRADE_SOURCE)/patched $(METAL_SOURCE)/patched $(LP_SOURCE)/patched $(RESET_SOURCE)/patched
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target test-changed test-rest || status=1; \
 	exit $$status
@@ -1164,15 +1333,16 @@ signoff-eco: eco eco-views
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
-# The nine sign-off runs, two at a time with 7 threads each, on layouts already built. A top's run reads its
-# tile's, so each tile goes ahead of its tops in its lane, and the metal top and release 1.5's, both over the spare
-# tile, go last, side by side.
+# The ten sign-off runs, two at a time with 7 threads each, on layouts already built. A top's run reads its
+# tile's, so each tile goes ahead of its tops in its lane, and the tops over the spare tile go last: releases 1.4
+# and 1.5 side by side, then release 1.6 alone.
 SIGNOFF_LANES := signoff-lane-released signoff-lane-grade-spare
 
 signoff-runs:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(SIGNOFF_LANES) || status=1; \
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target THREADS=7 signoff-top-metal signoff-top-lp || status=1; \
+	$(MAKE) --no-print-directory -k THREADS=14 signoff-top-reset || status=1; \
 	exit $$status
 
 signoff-lane-released:
