@@ -480,3 +480,55 @@ Review of the power and area recovery
      - Release 1.5 adds no function check: its RTL and bench are release 1.4's, whose checks already run;
        ``lp-test`` and ``check-released-inputs`` take seconds.
      - The CI trial time in the README
+
+Release 1.6: the reset repair
+-----------------------------
+
+Two faults of the top's reset were found in releases 1.0 to 1.4 after release, each with a failing case at the
+ports. The repair's plan was worked through those cases, through pulses of one to three cycles, back-to-back
+pulses and a beat at the reset edge of each fabric opcode, and against release 1.4's free spares, before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1 A reset of one or two cycles reaches the tiles after the ports have reopened
+     - ``rst_n`` low for one cycle: ``te_req_ready`` is high in the second and third cycles after the reset edge
+       and ``fab_in_ready`` in the third, while the reset is still on its way to the tiles. A short reset that
+       cuts a drain of infinite and NaN lanes leaves ``drain_special`` set after the status was cleared (status
+       ``120a0002`` where ``120a0000`` is due), since lane reads still in the tile's pipeline reach the top after
+       its own reset has ended.
+     - serious
+     - The top's reset lasts at least three cycles, so that the tiles' reset overlaps it, and ``ports_enable`` is
+       formed from the pin and all three registers of the reset path.
+     - ``test=reset`` (pulses of one, two and three cycles and back-to-back pulses with every ready and valid
+       output checked in each cycle until the ports reopen, and a status read after short resets at twelve points
+       of a drain of special lanes), each part seen failing on release 1.4's RTL; the mutants of the patch
+   * - F2 A fabric data beat taken at the reset edge is written
+     - The beat's ready comes from a register and is high in the cycle whose edge samples reset. The beat is
+       buffered at that edge and written at the next one, while the top is in reset: a ``ROW_STAT_WRITE`` beat
+       changes the row's dS, a ``ROW_QUERY_WRITE`` beat the partial sums.
+     - serious
+     - The data state's three memory writes are gated by the top's reset.
+     - ``test=reset`` (a row-statistics beat and query beats at the reset edge, checked through dS and a bank
+       read), seen failing on release 1.4's RTL; the mutants of the patch
+   * - The table write at the reset edge (noted)
+     - A ``TABLE_WRITE`` beat at the reset edge writes its first word in release 1.4, but reset clears the slot's
+       loaded flag, and only a whole new load, which rewrites every entry, sets it again, so no drain reads that
+       word.
+     - minor
+     - The write is gated as the other two, for the same rule; the difference cannot be seen at a port.
+     - No test can fail on it: the mutant that drops the term survives, and is listed in the README
+   * - Back-to-back pulses (noted)
+     - A second short pulse that comes while the top is still held by the first could be read as a reset of its
+       own, of three cycles.
+     - minor
+     - It extends the reset that is running: the top leaves reset at the first edge that samples ``rst_n`` high
+       three or more edges after the first reset edge (interface specification, Reset).
+     - ``test=reset`` (pulses four and six edges apart); pulses two and three edges apart were run once outside
+       the bench runs and follow the rule

@@ -206,6 +206,28 @@ run lp-2. ``make handoff`` puts its views in ``build/handoff/atb_top_lp``, with 
 - Crosstalk: the place-and-route tool's cures for nets that run into or over the tiles and SRAMs are off, and
   crosstalk is not analysed by the project or the sign-off command.
 
+Release 1.6: the reset repaired in metal
+----------------------------------------
+
+Release 1.6 is release 1.4's top with its reset repaired in the metal and via layers alone: every cell of release
+1.4, fillers and taps included, is where it was and as it was. The tile is release 1.3's spare tile, unchanged,
+and the 900 MHz grade stays release 1.2. Release 1.5, in work, keeps release 1.4's reset. ``make handoff`` puts
+release 1.6's views in ``build/handoff/atb_top_reset``, with the mask list, the scan chains and the spare map with
+the used spares marked. Figures are from run reset-metal-1.
+
+- Reset. ``rst_n`` may be low for a single cycle: a pulse of one or two cycles acts as a reset of three, and the
+  ports stay closed until the tiles are out of reset. In releases 1.0 to 1.5 it must be low for at least three
+  cycles. A fabric data beat taken at the edge that samples reset is no longer written (interface specification,
+  Reset). Nothing else changes at any port, and the status word's ``revision`` stays 1.
+- Masks. The GDS layers that differ from release 1.4's merged top are M1 to M5 and V1 to V4. Every base layer,
+  V5 and M6 to M9 are release 1.4's, the reserved M7 tracks included. The abstract and the pins are release 1.0's.
+- Spares used: 12 gates in three islands, ``reset`` (both NAND2, a NOR2, both INV and the AOI22), ``fabric1`` (both
+  NOR2, a NAND2 and an INV) and ``drain3`` (a NAND2 and an INV), with release 1.4's 14. No flop is used, so the
+  chains are release 1.4's flop for flop. Capture responses change where the new logic feeds, so test patterns are
+  generated again.
+- Timing is release 1.4's where the change does not reach: flat setup +6.9 ps, loop +118.6 ps, flat hold at FF
+  +7.0 ps. The new paths have 153 ps of setup slack or more and 41 ps of hold slack or more.
+
 Outline and pins
 ----------------
 
@@ -322,8 +344,9 @@ the clock while it is high.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and the chip drives it from a register on ``clk``. While it is low, and
-for up to 8 cycles after, every ready and valid output is low. Reset discards the traffic in flight, but the
+``rst_n`` is synchronous and active low, and the chip drives it from a register on ``clk``. It must be low for at
+least one cycle in release 1.6 and for at least three in releases 1.0 to 1.5. While it is low, and for up to 8
+cycles after, every ready and valid output is low. Reset discards the traffic in flight, but the
 memories keep their contents, and both partial-sum banks come out held, so software clears them before the first
 pass. The full behaviour, including what happens to a cut packet or pass, is in the interface specification
 (Reset).

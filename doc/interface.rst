@@ -125,7 +125,8 @@ Refusal
 
 ``te_req_ready`` is low in these cases only:
 
-#. during reset and until the reset has reached the tiles (at most 8 cycles after ``rst_n`` is sampled high);
+#. during reset and until the reset has reached the tiles (see Reset; for at most five cycles after the edge that
+   samples ``rst_n`` high again);
 #. from the header of a row write until that write is done (see Row writes);
 #. for a beat with ``te_req_last`` set, while the drain of the previous pass is not finished, or while a beat with
    ``te_req_last`` is still in the pipeline ahead of its copy into the drain registers;
@@ -350,7 +351,7 @@ Status word
      - sticky: a malformed fabric packet or a dropped beat
    * - 6
      - ``beat_dropped``
-     - sticky: a stream beat was taken and not accumulated because no pass was open (release 1.4)
+     - sticky: a stream beat was taken and not accumulated because no pass was open (from release 1.4)
    * - [17:16]
      - ``bank0_state``
      - state code of bank 0
@@ -368,7 +369,7 @@ Status word
      - beats are not accumulated until the next first beat
    * - [31:28]
      - ``revision``
-     - 1 in release 1.4, 0 in releases 1.0 to 1.3
+     - 1 from release 1.4 on, 0 in releases 1.0 to 1.3
 
 Other bits read 0, and so do bit 6 and the revision field before release 1.4. Every sticky bit is cleared by reset
 and by ``STATUS_CLEAR`` with its mask bit (header bit 32 + n for bit n), and setting wins over clearing in the same
@@ -418,13 +419,34 @@ Errors
 Reset
 -----
 
-``rst_n`` is synchronous. From the cycle after the first edge that samples it low, and until the tiles are out
-of reset, ``te_req_ready``, ``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low (they come from
-registers, so they fall one cycle after reset is sampled; a beat taken at that edge is discarded and returns no
-dS). Reset discards the pass in progress, every beat in
-the pipeline and the packet being received or sent. Data beats of that packet taken before the reset edge have
-been written, and of a ``TABLE_WRITE`` beat, whose eight words are written one a cycle, those written by that
-edge. It clears the status bits and loaded flags and sets both banks
+``rst_n`` is synchronous. From the cycle after the first edge that samples it low, and until the tiles are out of
+reset, ``te_req_ready``, ``fab_in_ready``, ``te_ds_valid`` and ``fab_out_valid`` are low (they come from registers,
+so they fall one cycle after reset is sampled; a beat taken at that edge is discarded and returns no dS). The top
+stays in reset from the first edge that samples ``rst_n`` low until the first edge that samples it high three or
+more edges later, so a pulse of one or two cycles acts as one of three and a pulse that comes in that time extends
+the reset. The four outputs rise again in the cycle after the third edge after that one, which for a reset of three
+cycles or more is the fourth edge that samples ``rst_n`` high. Reset discards the pass in progress, every beat in
+the pipeline and the packet being received or sent. Row data beats of that packet taken before the reset edge have
+been written, and of a ``TABLE_WRITE`` beat, whose eight words are written one a cycle, those written by that edge.
+A data beat taken at the reset edge writes nothing. It clears the status bits and loaded flags and sets both banks
 held. The memories keep their contents. The tensor engine and the fabric are not reset with the block, so the
-remainder of a cut request packet is dropped (see Malformed packets), and stream beats are discarded until a
-first beat (see Refusal).
+remainder of a cut request packet is dropped (see Malformed packets), and stream beats are discarded until a first
+beat (see Refusal).
+
+The least low time of ``rst_n`` differs between releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Least low time
+     - Data beat taken at the reset edge
+   * - 1.6
+     - one cycle
+     - not written
+   * - 1.0 to 1.5
+     - three cycles
+     - written (a row beat whole, a table beat's first word)
+
+In releases 1.0 to 1.5 a reset of one or two cycles reaches the tiles after the ports have reopened, and a drain
+that it cuts can set ``drain_special`` after the status has been cleared.

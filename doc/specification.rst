@@ -494,8 +494,11 @@ Reset
 -----
 
 ``rst_n`` is registered at the pin, and the top's own registers take their reset from that register. The tiles
-get it through two more register stages, so they leave reset two cycles after the top's own logic. The top holds
-every ready and valid output low until the tiles are out of reset (interface specification, Reset).
+get it through two more register stages, so they leave reset two cycles after the top's own logic. The pin's
+register stays low until both later stages are low, so the top's reset lasts at least three cycles and the tiles'
+reset overlaps it however short the pin's pulse is (release 1.6; in earlier releases it follows the pin). The top
+holds every ready and valid output low until all three stages are high, that is until the tiles are out of reset
+(interface specification, Reset). Its memory writes wait for the end of its own reset.
 
 Reset opens every clock gate, so that gated registers are cleared. The top's status bits sit on ungated flops.
 The lanes' special flags travel with the accumulator and drain registers behind the gates, and are cleared
@@ -969,3 +972,39 @@ those of run breakdown-1, and the trials those of run lp-1.
   free, with the plan's mix, coverage, scan and clock rules. The port budgets count from the functional register
   nearest the registers' mean arrival on the layout before the spares, which the flow writes and the sign-off
   configuration names (``make check-lp-reference`` compares the two).
+- Reset. Release 1.5's RTL is release 1.4's, so it keeps the reset of releases 1.0 to 1.4: ``rst_n`` must be low
+  for at least three cycles, and a data beat taken at the reset edge is written (interface specification, Reset).
+  Release 1.6 carries the repair.
+
+Release 1.6: the reset repaired in metal
+----------------------------------------
+
+Release 1.6 is release 1.4's top at 800 MHz with two repairs of its reset (interface specification, Reset), made
+on release 1.4's free spares in the metal and via layers alone, as release 1.4 was made on release 1.3's. Every
+cell of release 1.4 stays where it is and as it is, and only wires and vias of M1 to M5 change. The level
+``atb_top_reset`` keeps the cell ``atb_top`` over release 1.3's spare tile, no port changes, and the status word's
+``revision`` stays 1. It is the release that ships next; release 1.5, still in work, does not carry the repair.
+
+- A reset pin pulse of one or two cycles reached the tiles (three registers down the reset path) after the top's
+  own registers and the ports had left reset, so the ports took beats that the tiles then lost, and the tiles'
+  drain read pipeline could still deliver lanes of a cut drain to a top whose status had been cleared. The top's
+  reset now lasts at least three cycles: ``core_rst_n`` rises only once the tiles' stage register and reset
+  register are both low, so the tiles' reset overlaps the top's whatever the pin's width. ``ports_enable`` is formed
+  from the pin and all three registers of the path. A reset of three cycles or more ends exactly as before.
+- A fabric data beat taken at the edge that samples reset was still written into the query, stat or table SRAM at
+  the next edge, because the data state raised the write from the buffered beat while the top's reset was already
+  asserted. The three memory writes of the data state are now gated by the top's reset. The table word counter, the
+  bank operations and the drain are not changed: a bank read, clear or drain that runs when reset comes is cut, as
+  in every release.
+- The function is a pair of patches in ``eco/reset/``, applied after release 1.4's pair to a copy of their own
+  (``build/reset_source``). Release 1.4's patched copy and the files that releases 1.0 to 1.4 read are unchanged
+  (``released/``).
+- The patched RTL is synthesized (the equivalence reference), and the change is mapped by hand onto 12 spare
+  gates of three islands: six of the reset island for the hold and the ports enable, four of a fabric island for
+  the query and stat writes, and two of a drain island beside the table SRAM for its write, whose net from the
+  fabric also feeds the table word counter and runs on M6 (run reset-metal-1). No spare flop is used, so the tree
+  and full scan are release 1.4's.
+- The flow stage is release 1.4's (``flow/metal_eco.tcl``, ``flow/metal_route.tcl``, ``flow/splice_def.py``,
+  ``flow/metal_finish.tcl``) with release 1.6's change file ``flow/atb_top_reset/metal_eco.tcl``, which the stage
+  reads from an overlay of the repository in the place of release 1.4's. Sign-off compares the layout with release
+  1.4's (``[frozen]``), and ``scripts/mask_list.py`` compares its GDS layers with release 1.4's.

@@ -462,6 +462,25 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0, SRAMs as black boxes
      - 23,384 cells; ``power_mw`` 81.835; spare island of column 2 at 25.46 um (limit 25)
 
+   * - reset-bench-1
+     - top, release 1.6
+     - the reset tests on release 1.4's RTL and on release 1.6's, both simulators, and the patch's mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - each new test fails on release 1.4 and passes on release 1.6; 17 of 17 mutants caught
+   * - reset-metal-1
+     - top, release 1.6
+     - rewiring of release 1.4's routed top, the changed nets routed alone, project checks, sign-off
+     - sign-off +12.8 (flat +6.9); the new paths +153.7
+     - 0
+     - sign-off +6.8 (flat +7.0); the new paths +41.3
+     - not run (27 nets)
+     - 0, SRAMs as black boxes
+     - 34,625 cells, none changed; 27 nets rerouted; ``power_mw`` 84.706; VDD 1.16%, VSS 0.96%
+
 Records of the runs that decided something:
 
 - `place-1 <place-1.rst>`_
@@ -506,3 +525,5 @@ Records of the runs that decided something:
 - `breakdown-1 <breakdown-1.rst>`_
 - `lp-1 <lp-1.rst>`_
 - `lp-2 <lp-2.rst>`_
+- `reset-bench-1 <reset-bench-1.rst>`_
+- `reset-metal-1 <reset-metal-1.rst>`_

@@ -127,6 +127,22 @@ atb_top_metal,setup_slack_ns,0.012825
 atb_top_metal,synth_cells,17753
 atb_top_metal,timed_endpoints,21868
 atb_top_metal,wire_length_um,429055
+atb_top_reset,bench_drain_cycles,154
+atb_top_reset,bench_ds_latency_cycles,11
+atb_top_reset,bench_late_drain_cycles,150
+atb_top_reset,bench_pass_cycles,256
+atb_top_reset,cell_area_um2,4224.38
+atb_top_reset,core_area_um2,36394.1
+atb_top_reset,die_area_um2,76363
+atb_top_reset,excepted_endpoints,0
+atb_top_reset,exceptions,1
+atb_top_reset,hold_slack_ns,0.006783
+atb_top_reset,period_ns,1.25
+atb_top_reset,power_mw,84.7065
+atb_top_reset,setup_slack_ns,0.012825
+atb_top_reset,synth_cells,17789
+atb_top_reset,timed_endpoints,21868
+atb_top_reset,wire_length_um,429237
 atb_top_spare,bench_drain_cycles,154
 atb_top_spare,bench_ds_latency_cycles,11
 atb_top_spare,bench_late_drain_cycles,150
