@@ -1228,10 +1228,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # The changed top's bench runs in Verilator under function-eco, and with the lane checks in the project's
 # simulator under eco-bench-sim. eco-bench-verilator, which adds the lane checks in Verilator and takes five
 # minutes to build, runs outside CI.
-# make test runs two lanes side by side, each about half of the work: the function checks of the tile and the two
-# changed tops, and the rest. The patched copies that both lanes read are made first.
-TEST_CHANGED_TARGETS := function-tile function-eco function-metal function-reset
-TEST_TARGETS := model-test function-top bench-sim bench-verilator refusal-test eco-bench-sim \
+# make test runs two lanes side by side, each about half of the work: the function checks of the three changed
+# tops, and the rest. The patched copies that both lanes read are made first.
+TEST_CHANGED_TARGETS := function-eco function-metal function-reset
+TEST_TARGETS := function-tile model-test function-top bench-sim bench-verilator refusal-test eco-bench-sim \
   eco-refusal-test grade-test metal-bench-sim metal-refusal-test metal-patch-mutants check-eco-source adder-proof \
   survivors tile-place tile-equiv tile-equiv-fault tile-early top-early check-floorplan check-released-inputs lp-test \
   reset-bench-sim reset-patch-mutants
