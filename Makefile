@@ -1028,13 +1028,13 @@ signoff-top-reset: top-reset
 	$(SIGNOFF) run signoff/atb_top_reset.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # THE RELEASED FILES
-# Releases 1.0 to 1.4 and the grade must build from exactly the files they were released from, and rebuild the
+# Releases 1.0 to 1.4, 1.6 and the grade must build from exactly the files they were released from, and rebuild the
 # same routed DEF and merged GDS. released/inputs.sha256 lists the repository's files that their stages read
 # (their stamps' inputs, with the scripts that make runs beside them and their sign-off configurations), and
 # released/layouts.sha256 the layouts of their release run. Both lists are generated (the -list targets), once
 # for a release, and checked by make signoff.
-RELEASED_BUILDS := $(TILE) $(TOP) $(ECO) $(TILE_900) $(TOP_900) $(TILE_SPARE) $(TOP_SPARE) $(METAL)
-RELEASED_SOURCES := $(ECO_SOURCE) $(GRADE_SOURCE) $(METAL_SOURCE)
+RELEASED_BUILDS := $(TILE) $(TOP) $(ECO) $(TILE_900) $(TOP_900) $(TILE_SPARE) $(TOP_SPARE) $(METAL) $(RESET)
+RELEASED_SOURCES := $(ECO_SOURCE) $(GRADE_SOURCE) $(METAL_SOURCE) $(RESET_SOURCE)
 RELEASED_ALSO := flow/abstract.py flow/metal_route.tcl scripts/same_abstract.py scripts/stamp.sh scripts/mode_sdc.py \
   scripts/scan_chains.tcl scripts/spare_gds.py scripts/gds_contents.py \
   scripts/mask_list.py eco/cut_pass.sha256 signoff/atb_tile.toml signoff/atb_top.toml signoff/atb_top_eco.toml \
@@ -1042,11 +1042,12 @@ RELEASED_ALSO := flow/abstract.py flow/metal_route.tcl scripts/same_abstract.py 
   signoff/atb_top_metal.toml signoff/atb_tile.limits.toml signoff/atb_top.limits.toml signoff/atb_tile_900.limits.toml \
   signoff/atb_top_900.limits.toml $(wildcard models/*.sv) designs/atb_tile.json designs/atb_top.json \
   designs/atb_top_eco.json designs/atb_tile_900.json designs/atb_top_900.json designs/atb_tile_spare.json \
-  designs/atb_top_spare.json designs/atb_top_metal.json $(addprefix signoff/faults/,bank_refused_late.patch \
+  designs/atb_top_spare.json designs/atb_top_metal.json signoff/atb_top_reset.toml designs/atb_top_reset.json \
+  $(addprefix signoff/faults/,bank_refused_late.patch \
   drain_one_beat_early.patch eco_source_changed.py lane_wrong_operand.patch mask_base_layer.py reserved_track.py \
   spare_gated_clock.py spare_untied.py)
 RELEASED_LAYOUTS := $(foreach build,$(TILE) $(TILE_900) $(TILE_SPARE),$(build)/route.def $(build)/atb_tile.gds) \
-  $(foreach build,$(TOP) $(ECO) $(TOP_900) $(TOP_SPARE) $(METAL),$(build)/route.def $(build)/atb_top.gds)
+  $(foreach build,$(TOP) $(ECO) $(TOP_900) $(TOP_SPARE) $(METAL) $(RESET),$(build)/route.def $(build)/atb_top.gds)
 
 released-inputs-list:
 	$(PYTHON) scripts/released_digests.py inputs released/inputs.sha256 \

@@ -443,9 +443,10 @@ Review of the power and area recovery
      - serious
      - Release 1.5's settings, floorplan, clock, spare and stage scripts are files of its own
        (``flow/atb_top_lp``), read from an overlay of the repository (``build/lp_root``) by its own stage rules;
-       it has its own build folders, hooks and trial settings. ``released/inputs.sha256`` lists the 117 files
-       that the earlier releases' stages, scripts and sign-off configurations read, and
-       ``released/layouts.sha256`` the routed DEF and merged GDS of the eight earlier layouts.
+       it has its own build folders, hooks and trial settings. ``released/inputs.sha256`` lists the files that
+       the released stages, scripts and sign-off configurations read (122 with release 1.6's), and
+       ``released/layouts.sha256`` the routed DEF and merged GDS of the released layouts (nine with release
+       1.6's).
      - ``make check-released-inputs`` (in ``make test`` and ``make signoff``) and ``make check-released-layouts``
        (in ``make signoff``), each seen failing by hand and by the sign-off faults ``released_input_changed``
        (the query SRAMs mirrored in ``flow/atb_top/floorplan.tcl``) and ``released_layout_changed`` (a cell of

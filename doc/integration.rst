@@ -215,10 +215,10 @@ and the 900 MHz grade stays release 1.2. Release 1.5, in work, keeps release 1.4
 release 1.6's views in ``build/handoff/atb_top_reset``, with the mask list, the scan chains and the spare map with
 the used spares marked. Figures are from run reset-metal-1.
 
-- Reset. ``rst_n`` may be low for a single cycle: a pulse of one or two cycles acts as a reset of three, and the
-  ports stay closed until the tiles are out of reset. In releases 1.0 to 1.5 it must be low for at least three
-  cycles. A fabric data beat taken at the edge that samples reset is no longer written (interface specification,
-  Reset). Nothing else changes at any port, and the status word's ``revision`` stays 1.
+- Reset. A pulse of one or two cycles acts as a reset of three, the ports stay closed until the tiles are out of
+  reset, and a fabric data beat taken at the edge that samples reset is not written. The interface specification
+  (Reset) gives the least low time of ``rst_n`` for each release. Nothing else changes at any port, and the status
+  word's ``revision`` stays 1.
 - Masks. The GDS layers that differ from release 1.4's merged top are M1 to M5 and V1 to V4. Every base layer,
   V5 and M6 to M9 are release 1.4's, the reserved M7 tracks included. The abstract and the pins are release 1.0's.
 - Spares used: 12 gates in three islands, ``reset`` (both NAND2, a NOR2, both INV and the AOI22), ``fabric1`` (both
@@ -344,9 +344,9 @@ the clock while it is high.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and the chip drives it from a register on ``clk``. It must be low for at
-least one cycle in release 1.6 and for at least three in releases 1.0 to 1.5. While it is low, and for up to 8
-cycles after, every ready and valid output is low. Reset discards the traffic in flight, but the
+``rst_n`` is synchronous and active low, and the chip drives it from a register on ``clk``. Its least low time
+depends on the release (interface specification, Reset). While it is low, and for up to 8 cycles after, every ready
+and valid output is low. Reset discards the traffic in flight, but the
 memories keep their contents, and both partial-sum banks come out held, so software clears them before the first
 pass. The full behaviour, including what happens to a cut packet or pass, is in the interface specification
 (Reset).

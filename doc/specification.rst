@@ -985,20 +985,16 @@ cell of release 1.4 stays where it is and as it is, and only wires and vias of M
 ``atb_top_reset`` keeps the cell ``atb_top`` over release 1.3's spare tile, no port changes, and the status word's
 ``revision`` stays 1. It is the release that ships next; release 1.5, still in work, does not carry the repair.
 
-- A reset pin pulse of one or two cycles reached the tiles (three registers down the reset path) after the top's
-  own registers and the ports had left reset, so the ports took beats that the tiles then lost, and the tiles'
-  drain read pipeline could still deliver lanes of a cut drain to a top whose status had been cleared. The top's
-  reset now lasts at least three cycles: ``core_rst_n`` rises only once the tiles' stage register and reset
-  register are both low, so the tiles' reset overlaps the top's whatever the pin's width. ``ports_enable`` is formed
-  from the pin and all three registers of the path. A reset of three cycles or more ends exactly as before.
-- A fabric data beat taken at the edge that samples reset was still written into the query, stat or table SRAM at
-  the next edge, because the data state raised the write from the buffered beat while the top's reset was already
-  asserted. The three memory writes of the data state are now gated by the top's reset. The table word counter, the
-  bank operations and the drain are not changed: a bank read, clear or drain that runs when reset comes is cut, as
-  in every release.
+- Reset path. ``core_rst_n`` rises only once the tiles' stage register and reset register are both low, so the
+  top's reset lasts at least three cycles and the tiles' reset overlaps it whatever the pin's width, and nothing
+  that the tiles send from before their reset reaches a top out of reset. ``ports_enable`` is formed from the pin
+  and all three registers of the path. A reset of three cycles or more ends as in release 1.4.
+- Memory writes. The data state's query, stat and table writes are gated by the top's reset, so a data beat taken
+  at the edge that samples reset writes nothing. The table word counter, the bank operations and the drain are
+  release 1.4's: a bank read, clear or drain that runs when reset comes is cut.
 - The function is a pair of patches in ``eco/reset/``, applied after release 1.4's pair to a copy of their own
-  (``build/reset_source``). Release 1.4's patched copy and the files that releases 1.0 to 1.4 read are unchanged
-  (``released/``).
+  (``build/reset_source``). Release 1.4's patched copy and the files that releases 1.0 to 1.4 read are unchanged,
+  and release 1.6's own files and layout have joined the digest lists (``released/``).
 - The patched RTL is synthesized (the equivalence reference), and the change is mapped by hand onto 12 spare
   gates of three islands: six of the reset island for the hold and the ports enable, four of a fabric island for
   the query and stat writes, and two of a drain island beside the table SRAM for its write, whose net from the

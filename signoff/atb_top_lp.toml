@@ -89,7 +89,8 @@ needs = ["build/atb_tile/route.def", "build/atb_tile/atb_tile.gds", "build/atb_t
   "build/atb_top_eco/route.def", "build/atb_top_eco/atb_top.gds", "build/atb_tile_900/route.def",
   "build/atb_tile_900/atb_tile.gds", "build/atb_top_900/route.def", "build/atb_top_900/atb_top.gds",
   "build/atb_tile_spare/route.def", "build/atb_tile_spare/atb_tile.gds", "build/atb_top_spare/route.def",
-  "build/atb_top_spare/atb_top.gds", "build/atb_top_metal/route.def", "build/atb_top_metal/atb_top.gds"]
+  "build/atb_top_spare/atb_top.gds", "build/atb_top_metal/route.def", "build/atb_top_metal/atb_top.gds",
+  "build/atb_top_reset/route.def", "build/atb_top_reset/atb_top.gds"]
 
 # Feed points of the IR analysis: the core's bumps, one 16 um pad every 50 um for each rail on the M9 straps,
 # written by scripts/bump_sources.py from the routed top's DEF.
