@@ -481,6 +481,17 @@ count of gcell edges over capacity. DRC is the detailed router's count, or sign-
      - 0, SRAMs as black boxes
      - 34,625 cells, none changed; 27 nets rerouted; ``power_mw`` 84.706; VDD 1.16%, VSS 0.96%
 
+   * - release-9
+     - tile and top, release 1.6
+     - releases 1.0 to 1.6 from a clean checkout, sign-off of ten configurations, and the release run of
+       ``atb_top_reset``
+     - sign-off top +12.8 (flat +6.9)
+     - 0
+     - sign-off top +6.8 (flat +7.0)
+     - not run (27 nets)
+     - 0, SRAMs as black boxes
+     - 34,625 cells; every row of ``signoff.csv`` unchanged; release 1.6's DEF of reset-metal-1 byte for byte
+
 Records of the runs that decided something:
 
 - `place-1 <place-1.rst>`_
@@ -527,3 +538,4 @@ Records of the runs that decided something:
 - `lp-2 <lp-2.rst>`_
 - `reset-bench-1 <reset-bench-1.rst>`_
 - `reset-metal-1 <reset-metal-1.rst>`_
+- `release-9 <release-9.rst>`_
